@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and a
+second set of cases was worked through it later. Each row gives the case that
+failed on the plan, its severity, the fix now in the specification and the
+test or run that covers it. Rows R1 to R11 come from the first review and S1
+to S4 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With two engines a new window reaches the solver every 100 cycles. A
+       serial LDL with three-stage FP32 units and a recurrence reciprocal
+       takes about 136 cycles, so the third slot's edge values come late for
+       its pass.
+     - high
+     - Two solver stages with their own FP32 units, each busy at most 90
+       cycles a pass, a bounds stage beside the second, the factorization
+       ordered so that ``s``, ``x`` and ``y`` come first, and a cycle budget
+       with margin (specification, Schedule).
+     - tile assertion on ``table_ready`` at every pass start, run
+       ``workload``
+   * - R2
+     - A read of tile 1 with hop 2 is taken by tile 1, which leaves hop at
+       zero, and then by every later node. An idle all-zero flit reads
+       address 0 at every node.
+     - high
+     - A node takes a flit only when valid is set, ack is clear and hop is
+       zero, and decrements hop only while ack is clear.
+     - run ``ring`` (idle flit, unanswered flit, every register of the six
+       nodes), tile unit test
+   * - R3
+     - The last word of a window and the next header word can fall in
+       consecutive cycles, so a bank gets three writes in three cycles while
+       replay reads it, and a two-word buffer loses a pixel word.
+     - medium
+     - A four-word write buffer shared by the banks, replay reads on cycles
+       of one parity only, and an assertion on overflow.
+     - run ``bank_burst``, write-buffer assertion
+   * - R4
+     - A compute reset in mid-window leaves the sender with 77 credits for 72
+       slots, and windows cut short never return their credit, so the link
+       stops after 72 such errors.
+     - high
+     - ``rst_n`` clears the sender's credits and partial window. Ingress
+       discards beats until a header, drops a window that finds its bank
+       full, returns the credit of a window cut short and counts each case.
+     - runs ``link_errors`` and ``compute_reset``
+   * - R5
+     - An all-dark window divides zero by zero in the centroid, gives
+       ``mu + g = 0`` at every pixel and zero pivots, so NaN reaches the
+       clamp and the fixed-point conversion.
+     - high
+     - ``mu + g`` floored at one LSB, a zero sum takes the window centre, a
+       pivot below ``2^-20`` of its diagonal is singular (step zero, bound
+       at the largest FP32 value, flag), a value that is not finite keeps
+       the previous one, operands saturate with a flag, and bad settings are
+       refused at apply.
+     - run ``degenerate``, model tests of each limit case
+   * - R6
+     - Step limits changed with twelve windows in flight are taken at each
+       tile's next pass boundary, so one fit mixes two settings and the
+       result depends on a synchronizer.
+     - medium
+     - A tile copies its settings only with no window in flight. The host
+       pauses the feeder, waits for idle, applies and resumes.
+     - run ``apply``
+   * - R7
+     - A compute reset between the copy and the ring's sample of the
+       acknowledge copies the still-high request again, and a ring reset at
+       the edge of the copy tears it.
+     - medium
+     - Hold registers loaded only by the handshake and cleared by neither
+       reset. A request still high after a compute reset is acknowledged
+       without a copy and ``defaults`` reports it.
+     - run ``apply_reset`` (each reset in each phase), tile unit test
+   * - R8
+     - A tile of 650 x 1,270 um at 68% needs 17.8 um2 a cell, while its
+       scan flops alone take 63.5 um2 each.
+     - high
+     - The tile outline is derived from its synthesized cell area at 68%.
+     - floorplan check script, tile placement run
+   * - R9
+     - SRAM input hold of up to 0.92 ns at the slow corner against a scan
+       flop's 0.38 ns clock-to-output needs about 544 delay cells, 4.2% of
+       the top's cell area.
+     - medium
+     - The SRAM clock pins run at least 0.7 ns ahead of the feeder's
+       registers at the slow corner, and read-register hold is checked at
+       the fast corner.
+     - top clock-tree run and sign-off timing (open until the top's tree is
+       built)
+   * - R10
+     - The die less the tiles is 2.02 mm2, of which the SRAMs and the top's
+       cells fill 49.8%, not 62%.
+     - medium
+     - The top's utilization counts its cells and SRAMs over the west and
+       east regions only.
+     - floorplan check script
+   * - R11
+     - Eight rows of macros with 80 um channels need 1,270 um, the whole old
+       die height.
+     - medium
+     - Two columns of four facing pairs (R0 over MX) with 80 um channels in
+       the taller outline of R8.
+     - top placement and global route
+   * - S1
+     - With most-free bank choice, after a burst the banks tie and the last
+       window of frame f and the first of frame f+1 go to tiles whose slots
+       free 2,500 cycles apart, so frame f+1's results leave first.
+     - high
+     - Strict bank rotation and dispatch in arrival order. Results leave in
+       arrival order, which the interface states.
+     - run ``workload`` (checks arrival order)
+   * - S2
+     - One operand scale sized for the largest ``N`` rounds ``dmu/dN`` to
+       zero in 40 of 49 pixels, so the Fisher sum of ``N`` is 22% low.
+     - high
+     - The engines take ``dmu/dlnN = N Ex Ey``, which scales like the other
+       partials, under a scale from the start estimate. The weight is a
+       normalized reciprocal per pixel, and the sums take each addend at a
+       fixed unit.
+     - model test of the bounds against a double-precision Fisher matrix
+   * - S3
+     - If the sender's credit counter leaves reset one cycle after the
+       feeder, the first credit is lost, and in the worst case all 72 are.
+     - high
+     - The first credit follows the compute reset's release by 32 cycles,
+       and the integration notes require the sender's counter to run by
+       then.
+     - run ``credit_release`` (sender released at the latest permitted
+       cycle)
+   * - S4
+     - An apply to tile 3 followed at once by clearing ``pause`` lets a
+       window reach tile 3 before the apply, which then waits for ever under
+       sustained traffic.
+     - medium
+     - Each tile reports ``busy`` and ``done``. The host clears ``pause``
+       only when every tile reports its apply finished.
+     - run ``apply`` (back-to-back apply and resume flits)

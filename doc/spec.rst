@@ -1,0 +1,414 @@
+Trachyte-MLE specification
+==========================
+
+Trachyte-MLE fits a two-dimensional Gaussian spot to each 7x7 window of an
+sCMOS camera frame by maximum likelihood. It is a hard macro in IHP SG13G2
+with four identical fitting tiles (``mle_tile``) and a top (``mle_top``) that
+holds the feeder, sixteen SRAMs and the result collector. The compute clock
+``clk`` runs at 155 MHz (6.45 ns) at the slow corner, and the configuration
+ring clock ``ring_clk`` runs at 25 MHz, asynchronous to ``clk``.
+
+This document is the plan and the specification. Ports, buses, registers and
+protocols are given in ``interface.rst``. The reference model
+(``model/mle_model.py``) follows this document bit for bit.
+
+The fit
+-------
+
+A fit estimates five parameters of a window, indexed in this order
+throughout: ``x`` (0), ``y`` (1), ``N`` (2, photons), ``b`` (3, background
+per pixel) and ``s`` (4, Gaussian sigma). ``x`` and ``y`` are in pixels from
+the window's left and top edges, so pixel ``(r, c)`` spans ``[c, c+1)`` by
+``[r, r+1)``. The expected count of pixel ``(r, c)`` is
+
+``mu = N * Ex(c) * Ey(r) + b``, with ``Ex(c) = Phi((c+1-x)/s) - Phi((c-x)/s)``
+
+where ``Phi`` is the standard normal distribution function, and ``Ey`` alike
+with ``y`` and the row. The likelihood is Poisson with the sCMOS variance term
+``g``. The gradient of the log-likelihood is
+``sum((d - mu) / (mu + g) * dmu/dtheta)`` and the Fisher matrix is
+``sum(dmu/dtheta_i * dmu/dtheta_j / (mu + g))``.
+
+The engines and the solver work with ``lnN`` in place of ``N``, so every
+partial derivative except the one for ``b`` carries the factor ``N`` and one
+operand scale fits them all. The solver converts the step and the bound of
+``N`` back (``dN = N * d(lnN)``, ``var(N) = N^2 * var(lnN)``).
+
+A fit takes eleven passes over the window. Pass 0 forms the start estimate.
+Passes 1 to 10 each give the gradient and the 15 Fisher sums at the current
+parameters, and the solver then takes one clamped Newton step. The bounds are
+the diagonal of the inverse Fisher matrix of pass 10, taken at the parameters
+of pass 10, so the reported variances belong to the last Fisher matrix while
+the reported parameters include the tenth step.
+
+Number formats
+--------------
+
+``rhe(v, n)`` is the integer nearest to ``v / 2^n``, ties to the even integer.
+For ``n <= 0`` it is ``v * 2^-n``, exact. ``sat(v, lo, hi)`` clamps ``v`` and
+sets the saturation flag when it changes ``v``. ``satK(v)`` is
+``sat(v, -2^(K-1), 2^(K-1)-1)``. All fixed-point arithmetic below is exact
+integer arithmetic with these roundings at the stated places only.
+
+============================  =========================  ===================
+quantity                      format                     unit (LSB)
+============================  =========================  ===================
+``d``, ``g``                  unsigned 12.4, 16 bits     1/16 photoelectron
+edge values, ``F``, ``G``      signed 2.16, 18 bits       2^-16
+edge positions ``u``           signed 4.16, 20 bits       2^-16
+``x_f``, ``y_f``               signed 4.16, 20 bits       2^-16 pixel
+``w_f`` (1/s)                 unsigned 2.16, 18 bits     2^-16 per pixel
+``Nq``                        unsigned, 17 bits          ``2^kN / 16`` photon
+``bq``                        unsigned, 20 bits          1/16 photon
+pixel operands                signed, 18 bits            see below
+gradient and Fisher sums      signed, 48 bits, exact     see below
+solver values                 IEEE binary32              RNE, flush to zero
+============================  =========================  ===================
+
+FP32 arithmetic is IEEE 754 binary32 with round to nearest even. A
+denormal input counts as zero of its sign. A result whose rounded magnitude is
+below 2^-126 is zero of its sign. Overflow gives infinity of its sign. Every
+NaN result is ``0x7FC00000``. ``fadd``, ``fsub``, ``fmul`` and ``frecip``
+(``1/a``, correctly rounded) are the only operations. ``frecip(+-0)`` is
+infinity of that sign. ``cvt(A, k)`` converts the integer ``A * 2^k`` to
+FP32 with one rounding. A conversion of FP32 to fixed point,
+``fix(v, k) = rhe(v * 2^k, 0)``, is exact rounding of the FP32 value.
+
+Edge-function table
+-------------------
+
+``Phi`` comes from a quadratic table of 128 segments of width ``h = 1/8`` over
+``[-8, 8)``. Segment ``j`` starts at ``a = -8 + j/8``, and its real
+coefficients interpolate ``Phi`` at the start, middle and end of the segment::
+
+    c2 = 2 * (Phi(a+h) - 2*Phi(a+h/2) + Phi(a))
+    c1 = Phi(a+h) - Phi(a) - c2
+    c0 = Phi(a)
+
+The stored coefficients are ``C0 = rhe(c0 * 2^20)``, ``C1 = rhe(c1 * 2^20)``
+and ``C2 = rhe(c2 * 2^20)`` as signed integers. ``model/erf_table.py``
+computes them in double precision and writes ``rtl/mle_erf_table.sv``, which
+is committed and is the table in force.
+
+For an edge position ``U`` (signed 4.16 integer), the segment and offset are
+``j = (U + 2^19) >> 13`` and ``t = (U + 2^19) mod 2^13``. Then::
+
+    F(U) = rhe(C0 * 2^26 + C1 * t * 2^13 + C2 * t^2, 30)     Phi, signed 2.16
+    G(U) = rhe(C1 * 2^13 + 2 * C2 * t, 14)                  dPhi/du, signed 2.16
+
+The derivative ``G`` is the exact derivative of the stored quadratic divided by
+``h``, so the edge values and their derivatives come from one table.
+
+Edge values
+-----------
+
+For each slot and pass the edge-function unit takes ``x_f``, ``y_f`` and
+``w_f`` and forms, for the eight edges ``k = 0 .. 7`` of each axis::
+
+    Ux[k] = sat20(rhe((k * 2^16 - x_f) * w_f, 16))
+    Fx[k] = F(Ux[k])
+    Gx[k] = G(Ux[k])
+    Hx[k] = sat18(rhe(Gx[k] * Ux[k], 16))
+
+and for each column ``c = 0 .. 6``::
+
+    Ex[c]  = sat18(Fx[c+1] - Fx[c])                   Ex
+    dEx[c] = sat18(rhe((Gx[c] - Gx[c+1]) * w_f, 16))  dEx/dx
+    sEx[c] = sat18(rhe((Hx[c] - Hx[c+1]) * w_f, 16))  dEx/ds
+
+The ``y`` axis is the same with ``y_f`` and rows. A slot's table is 42 values
+of 18 bits.
+
+Pixel engine
+------------
+
+For pixel ``(r, c)`` with signal ``d`` and variance term ``g`` (both in 1/16
+photon), with the slot's operands ``Nq``, ``bq`` and ``kN``::
+
+    E   = sat18(rhe(Ex[c] * Ey[r], 16))
+    Tx  = sat18(rhe(dEx[c] * Ey[r], 16))
+    Ty  = sat18(rhe(Ex[c] * dEy[r], 16))
+    Ts  = sat18(rhe(sEx[c] * Ey[r], 16) + rhe(Ex[c] * sEy[r], 16))
+    PN  = sat18(rhe(Nq * E, 16))          dmu/dlnN
+    Px  = sat18(rhe(Nq * Tx, 16))         dmu/dx
+    Py  = sat18(rhe(Nq * Ty, 16))         dmu/dy
+    Ps  = sat18(rhe(Nq * Ts, 16))         dmu/ds
+    mu  = PN * 2^kN + bq                  expected count, 1/16 photon
+    den = max(1, mu + g)
+    e   = floor(log2(den))
+    Wm  = rhe(2^(e+16) / den)             exact quotient rounded, 2^15 < Wm <= 2^16
+    R   = sat18(rhe((d + g) * Wm, e + 4) - 2^12)    (d - mu)/(mu + g), signed 6.12
+    Q_i = sat18(rhe(P_i * Wm, 17))        for i in x, y, N, s
+
+The partials ``P_i`` are in units of ``2^kN / 16`` photon. The floor of
+``den`` at one LSB of 12.4 keeps an all-dark window finite.
+
+Every pixel adds to twenty 48-bit accumulators, in exact integer arithmetic.
+``shift(v, n)`` is ``v * 2^n`` for ``n >= 0`` and ``rhe(v, -n)`` otherwise.
+
+=============================  ===================================  ======================
+sum                            addend for each pixel                FP32 value in solver
+=============================  ===================================  ======================
+``AG_i``, i in x, y, N, s      ``R * P_i``                          ``cvt(AG_i, kN - 16)``
+``AG_b``                       ``R``                                ``cvt(AG_b, -12)``
+``AF_ij``, i <= j in x,y,N,s   ``shift(Q_i * P_j, 5 - e)``          ``cvt(AF_ij, 2kN - 8)``
+``AF_bj``, j in x, y, N, s     ``shift(Q_j, 17 - e)``               ``cvt(AF_bj, kN - 16)``
+``AF_bb``                      ``shift(Wm, 12 - e)``                ``cvt(AF_bb, -24)``
+=============================  ===================================  ======================
+
+With ``i <= j`` taken in index order (x, y, N, s) the ten ``AF_ij`` use the
+lower index for ``Q``. The sum of 49 addends is bounded by 2^46 for every
+input, so the sums never wrap. The order in which pixels are added does not
+matter because the sums are exact.
+
+Start estimate
+--------------
+
+Pass 0 gives, in exact integer arithmetic, the border minimum ``b0q`` (the
+least ``d`` of the 24 pixels with ``r`` or ``c`` equal to 0 or 6) and::
+
+    S0 = sum(d) - 49 * b0q
+    Sx = sum((2c + 1) * d) - 343 * b0q
+    Sy = sum((2r + 1) * d) - 343 * b0q
+    kN = max(0, bitlength(S0) - 15)    when S0 > 0, else 0
+
+The start program of the solver then sets::
+
+    S0 > 0:   h = frecip(cvt(S0, 0))
+              x = fmul(fmul(cvt(Sx, 0), h), 0.5)
+              y = fmul(fmul(cvt(Sy, 0), h), 0.5)
+              N = cvt(S0, -4)
+    S0 <= 0:  x = y = 3.5, N = 0
+    b = cvt(b0q, -4), s = sigma0
+
+and clamps each parameter to its configured bounds. ``kN`` stays fixed for the
+rest of the fit. ``Nq`` saturates (and flags) once ``N`` grows to four times
+the start estimate, which the step limits make rare.
+
+Solver
+------
+
+After each pass ``n`` from 1 to 10 the solver converts the twenty sums to FP32
+as in the table above, forming the gradient ``G[p]`` and the symmetric Fisher
+matrix ``F[p][q]`` over ``theta' = (x, y, lnN, b, s)``. It works in the order
+``(N, b, s, x, y)``, so that work index ``0 .. 4`` stands for parameter
+``2, 3, 4, 0, 1``, and back substitution gives ``y``, ``x`` and ``s`` first.
+With ``F`` and ``G`` in work order:
+
+LDL factorization. For ``j = 0 .. 4``::
+
+    for i = j .. 4:
+        acc = F[i][j]
+        for m = 0 .. j-1:  acc = fsub(acc, fmul(E[i][m], L[j][m]))
+        E[i][j] = acc
+    D[j] = E[j][j]
+    sing[j] = not (D[j] > fmul(F[j][j], 2^-20))      true also for NaN
+    r[j] = 0 if sing[j] else frecip(D[j])
+    for i = j+1 .. 4:
+        L[i][j] = 0 if sing[j] else fmul(E[i][j], r[j])
+        E[i][j] = 0 if sing[j]
+
+A singular pivot removes its parameter from the rest of the factorization:
+its column of ``L`` and ``E`` is zero, its step is zero, its bound is the
+largest FP32 value (``0x7F7FFFFF``) and the singular flag is set.
+
+Forward and back substitution::
+
+    for i = 0 .. 4:
+        z = G[i]
+        for m = 0 .. i-1:  z = fsub(z, fmul(L[i][m], zz[m]))
+        zz[i] = z
+        yy[i] = 0 if sing[i] else fmul(z, r[i])
+    for i = 4 down to 0:
+        v = yy[i]
+        for k = 4 down to i+1:  v = fsub(v, fmul(L[k][i], step[k]))
+        step[i] = v
+
+Clamped update, for each parameter ``p`` (in parameter order)::
+
+    if step[p] is not finite:  step[p] = 0, set the non-finite flag
+    step[p] = min(max(step[p], -limit[p]), limit[p])
+    if p is N:  step[p] = fmul(N, step[p])
+    new = fadd(theta[p], step[p])
+    if new is not finite:  new = theta[p], set the non-finite flag
+    theta[p] = min(max(new, lo[p]), hi[p])      clamp flag in pass 10 if it changes new
+
+Bounds, after pass 10 only, from the same ``L`` and ``r``, in work order for
+each column ``c``::
+
+    if sing[c]:  var[c] = 0x7F7FFFFF
+    else:
+        for i = c+1 .. 4:
+            acc = L[i][c]
+            for m = c+1 .. i-1:  acc = fadd(acc, fmul(L[i][m], V[m]))
+            V[i] = -acc
+        var = r[c]
+        for k = c+1 .. 4:  var = fadd(var, 0 if sing[k] else fmul(fmul(V[k], V[k]), r[k]))
+        var[c] = var
+
+The bound of ``N`` is ``fmul(fmul(var[N], N), N)`` with the ``N`` of pass 10
+before its step. Every other bound is its ``var`` as is.
+
+After each solve (and after the start program) the solver hands new operands
+to the engines and the edge-function unit::
+
+    Nq  = sat(fix(N, 4 - kN), 0, 2^17 - 1)
+    bq  = sat(fix(b, 4), 0, 2^20 - 1)
+    x_f = sat20(fix(x, 16)),  y_f = sat20(fix(y, 16))
+    w_f = sat(fix(frecip(s), 16), 0, 2^18 - 1)
+
+Flags
+-----
+
+Each fit carries four sticky flags from pass 0 to pass 10, reported in the
+reserved bits of its header word.
+
+===  =============  =======================================================
+bit  name           set when
+===  =============  =======================================================
+0    singular       a pivot of any pass was singular
+1    saturated      any ``sat`` changed a value (edge, engine or operand)
+2    non_finite     a step or an updated parameter was not finite
+3    clamped        the update of pass 10 clamped a parameter to a bound
+===  =============  =======================================================
+
+Configuration
+-------------
+
+Each tile holds sixteen FP32 settings, written over the ring and applied by
+the handshake in ``interface.rst``. Apply refuses a set in which any value is
+not finite, any ``lo`` exceeds its ``hi``, a limit is negative, ``lo_s`` is
+below 0.25, ``sigma0`` lies outside ``[lo_s, hi_s]``, or a bound of ``x`` or
+``y`` lies outside ``[-8, 8)``. A refused set leaves the applied one in force.
+
+========  ==========  =======  ======  =======
+name      default     name     lo      hi
+========  ==========  =======  ======  =======
+sigma0    1.3         x        -1.0    8.0
+limit_x   1.0         y        -1.0    8.0
+limit_y   1.0         N        1.0     1048576.0
+limit_lnN 0.5         b        0.0     4096.0
+limit_b   64.0        s        0.5     3.0
+limit_s   0.5
+========  ==========  =======  ======  =======
+
+Schedule
+--------
+
+``ENGINES`` (package ``mle_pkg``) sets the pixel engines per tile, 2 as
+built. Each engine takes one pixel every four cycles, engine ``e`` taking the
+pixels ``2j + e`` of raster order, so a pass lasts ``P = 4 * ceil(49 /
+ENGINES)`` cycles, 100 with two engines. Each tile runs a fixed rotation of
+three slots of one pass each, and tile ``k``'s pass boundaries lie ``k * P /
+4`` cycles after tile 0's. The feeder keeps one free-running phase counter
+modulo ``3P``. Slot ``s`` of tile ``k`` starts a pass at phase ``s * P + k * P
+/ 4``. A window holds its slot for eleven rotations (``33 P``), so the block
+finishes twelve windows every ``33 P`` cycles, one fit per 275 cycles.
+
+At a pass boundary of an occupied slot the feeder reads the window's fourteen
+bank words at every other cycle and drives them onto the window bus: the head
+beat first, then pixel words 0 to 12, two cycles apart. A bank is read only
+for its own tile, on cycles of one parity, so it is never read in two
+consecutive cycles and the cycles between are free for writes.
+
+Inside a tile, ``t0`` is the cycle in which a head beat addressed to the tile
+stands in its bus register. Pixel word ``w`` stands there at ``t0 + 2 + 2w``.
+Every later step of the tile runs at a fixed offset from ``t0``.
+
+============================================  ==========  ==================
+step (two engines)                            budget      cycles after t0
+============================================  ==========  ==================
+pixels through the engines                    100         4 to 104
+engine drain to the twenty sums               30          134
+solver stage A (conversion and LDL)           100         234
+solver stage B to ``s``, ``x``, ``y``         30          264
+edge-function unit to a full table            25          289
+margin to the slot's next pass (``t0 + 3P``)  11          300
+============================================  ==========  ==================
+
+The bounds stage starts from a copy of ``L`` and ``r`` when stage A ends and
+runs beside stage B. Each solver stage accepts a new pass every ``P`` cycles,
+so its own schedule must take at most 90 cycles. An assertion in the tile
+fails when a pass starts and its slot's table is not complete.
+
+Fit latency runs from the dispatch (the cycle in which the head beat of pass 0
+stands in the feeder's window-bus register) to the first result word at
+``res_data``. A window reaches tile ``k`` after ``k + 1`` hops and its
+results take ``4 - k`` hops and the collector's register to the east edge, so
+every window sees the same latency. The credit of a window rises exactly
+``30 P + 28`` cycles after its dispatch, so the testbench takes the dispatch
+from the credit, and the latency it measures covers every step after the
+feeder's timetable::
+
+    latency = (k + 1) + 30 P + T_tile + (4 - k) + 1 = 30 P + T_tile + 6
+
+``T_tile`` runs from ``t0`` of pass 10 to the first result word leaving the
+tile's result-bus register. It must be at most 294 cycles so that the
+latency stays within 3,300 cycles. With the budgets above (pixels to 104,
+drain to 134, stage A to 234, bounds at most 50 cycles, formatter at most 4)
+it is at most 288.
+
+Results from different tiles never meet on the result bus. Every fit's first
+word reaches the collector a fixed time after its slot's boundary, and those
+boundaries lie at least ``P / 4`` cycles apart, far more than the six words
+of a burst.
+
+Units
+-----
+
+Every module has one file in ``rtl/``. SRAMs, clock gates and synchronizers
+stand behind the wrappers ``mle_sram``, ``mle_clock_gate``, ``mle_sync`` and
+``mle_reset_sync``.
+
+==========================  =======  ==============================================
+module                      level    job
+==========================  =======  ==============================================
+``mle_top``                 top      ports, the four tiles, feeder and collector
+``mle_ingress``             top      link beats into bank words, write buffer,
+                                     credits, link counters
+``mle_bank``                top      four ``mle_sram`` side by side, 128-bit word
+``mle_dispatch``            top      phase counter, slot occupancy, in-order
+                                     dispatch, replay reads, window-bus register
+``mle_collector``           top      result-bus register and the east port
+``mle_ring_node``           both     one flit register and the node rule
+``mle_tile``                tile     bus registers, pass control, formatter,
+                                     settings, handshake, clock gates
+``mle_pixel_path``          tile     pixel buffer, start estimate, edge-function
+                                     unit and tables, engines, sums
+``mle_edge_unit``           tile     edge values of one slot from ``x_f``,
+                                     ``y_f`` and ``w_f``
+``mle_pixel_engine``        tile     one engine: products, reciprocal, addends
+``mle_start_estimate``      tile     border minimum and the three start sums
+``mle_solver``              tile     conversion, LDL, substitution, clamped step,
+                                     bounds, operands for the next pass
+==========================  =======  ==============================================
+
+Inside a tile the units meet as follows, all on the tile's gated or free
+``clk``.
+
+``mle_tile`` to ``mle_pixel_path``. ``pass_start`` is high for one cycle at
+``t0`` with ``pass_slot`` and ``pass_number``. ``pixel_valid`` is high at
+``t0 + 2 + 2w`` with ``pixel_word`` (``w``) and ``pixel_data`` (128 bits).
+
+``mle_pixel_path`` to ``mle_solver``. ``sums_valid`` is high for one cycle at
+``t0 + 134`` with ``sums_slot``, ``sums_pass``, ``sums`` (twenty 48-bit sums,
+index ``i`` in bits ``48i + 47 : 48i``, gradient ``x, y, N, b, s`` first and
+then the Fisher upper triangle row by row in parameter order) and
+``sums_saturated``. In pass 0 the same strobe carries ``start_s0``,
+``start_sx``, ``start_sy`` (signed 32 bits), ``start_b0q`` (16 bits) and
+``start_kn`` (5 bits), and ``sums`` is zero.
+
+``mle_solver`` to ``mle_pixel_path``. ``operand_valid`` with
+``operand_slot``, ``operand_nq`` (17 bits), ``operand_bq`` (20 bits) and
+``operand_kn`` (5 bits) sets the slot's engine operands. ``edge_valid`` with
+``edge_slot``, ``edge_xf``, ``edge_yf`` (20 bits) and ``edge_wf`` (18 bits)
+starts the slot's table, which is complete 25 cycles later at most.
+``table_ready`` (one bit a slot) is high from then until the next
+``edge_valid`` of the slot.
+
+``mle_solver`` to ``mle_tile``. After pass 10, ``result_valid`` is high for
+one cycle with ``result_slot``, ``result_params`` and ``result_bounds`` (five
+FP32 values each, parameter ``p`` in bits ``32p + 31 : 32p``) and
+``result_flags``. The settings (``SETTINGS`` FP32 values, index as in the
+register map) reach the solver from the applied registers of ``mle_tile``
+and change only while the tile has no window in flight.
