@@ -105,7 +105,7 @@ Edge values
 For each slot and pass the edge-function unit takes ``x_f``, ``y_f`` and
 ``w_f`` and forms, for the eight edges ``k = 0 .. 7`` of each axis::
 
-    Ux[k] = sat20(rhe((k * 2^16 - x_f) * w_f, 16))
+    Ux[k] = clip20(rhe((k * 2^16 - x_f) * w_f, 16))
     Fx[k] = F(Ux[k])
     Gx[k] = G(Ux[k])
     Hx[k] = sat18(rhe(Gx[k] * Ux[k], 16))
@@ -116,8 +116,9 @@ and for each column ``c = 0 .. 6``::
     dEx[c] = sat18(rhe((Gx[c] - Gx[c+1]) * w_f, 16))  dEx/dx
     sEx[c] = sat18(rhe((Hx[c] - Hx[c+1]) * w_f, 16))  dEx/ds
 
-The ``y`` axis is the same with ``y_f`` and rows. A slot's table is 42 values
-of 18 bits.
+The ``y`` axis is the same with ``y_f`` and rows. ``clip20`` clamps like
+``sat20`` but sets no flag, because ``Phi`` is 0 or 1 to within one LSB
+beyond 8 standard deviations. A slot's table is 42 values of 18 bits.
 
 Pixel engine
 ------------
@@ -182,8 +183,8 @@ The start program of the solver then sets::
     b = cvt(b0q, -4), s = sigma0
 
 and clamps each parameter to its configured bounds. ``kN`` stays fixed for the
-rest of the fit. ``Nq`` saturates (and flags) once ``N`` grows to four times
-the start estimate, which the step limits make rare.
+rest of the fit. ``Nq`` saturates (and flags) once ``N`` grows past
+``2^(13 + kN)`` photons, which is at least four times the start estimate.
 
 Solver
 ------
@@ -247,7 +248,8 @@ each column ``c``::
         var[c] = var
 
 The bound of ``N`` is ``fmul(fmul(var[N], N), N)`` with the ``N`` of pass 10
-before its step. Every other bound is its ``var`` as is.
+before its step, unless ``N`` is singular, when it is ``0x7F7FFFFF``. Every
+other bound is its ``var`` as is.
 
 After each solve (and after the start program) the solver hands new operands
 to the engines and the edge-function unit::
@@ -256,6 +258,12 @@ to the engines and the edge-function unit::
     bq  = sat(fix(b, 4), 0, 2^20 - 1)
     x_f = sat20(fix(x, 16)),  y_f = sat20(fix(y, 16))
     w_f = sat(fix(frecip(s), 16), 0, 2^18 - 1)
+
+``fix`` of an infinity saturates and ``fix`` of a NaN gives zero, though
+neither arises from accepted settings. The operands formed after pass 10 are
+not used, and their saturation sets no flag. ``min`` and ``max`` keep their
+first operand when the two compare equal, so the clamp flag is set only when
+a value changes. A denormal setting counts as zero of its sign.
 
 Flags
 -----
@@ -278,14 +286,15 @@ Configuration
 Each tile holds sixteen FP32 settings, written over the ring and applied by
 the handshake in ``interface.rst``. Apply refuses a set in which any value is
 not finite, any ``lo`` exceeds its ``hi``, a limit is negative, ``lo_s`` is
-below 0.25, ``sigma0`` lies outside ``[lo_s, hi_s]``, or a bound of ``x`` or
-``y`` lies outside ``[-8, 8)``. A refused set leaves the applied one in force.
+below 0.3 (so that ``1/s`` fits ``w_f``), ``sigma0`` lies outside
+``[lo_s, hi_s]``, or a bound of ``x`` or ``y`` lies outside ``[-8, 8)``. A
+refused set leaves the applied one in force.
 
 ========  ==========  =======  ======  =======
 name      default     name     lo      hi
 ========  ==========  =======  ======  =======
-sigma0    1.3         x        -1.0    8.0
-limit_x   1.0         y        -1.0    8.0
+sigma0    1.3         x        -0.5    7.5
+limit_x   1.0         y        -0.5    7.5
 limit_y   1.0         N        1.0     1048576.0
 limit_lnN 0.5         b        0.0     4096.0
 limit_b   64.0        s        0.5     3.0
@@ -412,3 +421,45 @@ FP32 values each, parameter ``p`` in bits ``32p + 31 : 32p``) and
 ``result_flags``. The settings (``SETTINGS`` FP32 values, index as in the
 register map) reach the solver from the applied registers of ``mle_tile``
 and change only while the tile has no window in flight.
+
+Clocks, resets and modes
+------------------------
+
+========  ===========  ==========  =========================
+clock     ``func``     ``shift``   setup / hold uncertainty
+========  ===========  ==========  =========================
+clk       6.45 ns      40 ns       0.2 / 0.05 ns
+ring_clk  40 ns        40 ns       1.2 / 0.05 ns
+========  ===========  ==========  =========================
+
+``ring_clk`` is asynchronous to ``clk``. Signals cross only through
+``mle_sync``: the handshake's request and acknowledge, the feeder's ``pause``
+and ``idle`` levels, and held data qualified by a synchronized handshake.
+Each such path is bounded by a maximum delay of one ``clk`` period and has no
+hold check.
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
+(both high). Every flop is a scan flop. Sixteen chains run on ``clk`` and one
+on ``ring_clk``, each west to east through the feeder, the four tiles and the
+collector. Clock gates are ``mle_clock_gate`` wrappers of ``sg13g2_slgcp_1``
+with the test enable on ``scan_en``, so every gated flop shifts. A tile gates
+its pixel path and solver off while none of its slots is active.
+
+Each domain's reset is released through ``mle_reset_sync``, once in the top
+and once in each tile, and in ``test_mode`` the synchronizers pass the port
+directly. The outcome of each reset alone is given in ``interface.rst``.
+
+Bus hops and skew
+-----------------
+
+Each bus crosses a tile through exactly one register, which stands right
+behind the west pins. A hop therefore runs from one tile's register across
+the rest of that tile, through its east pin, across a channel of at most
+15 um and into the next tile's register. The hop carries no logic except the
+result bus's merge ahead of the register. Its setup time is about one
+tile width of buffered wire, well inside the period, and its hold time is
+the shortest such path at the fast corner, about 0.3 ns, against which the
+skew between neighbouring tiles is budgeted at 0.15 ns. The skew over all
+compute flops, tiles included, must stay at or under 0.6 ns. The formatter
+downstream stamps fits by frame on a fixed delay and has no reorder buffer,
+so no hop may take two cycles.

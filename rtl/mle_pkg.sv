@@ -27,8 +27,8 @@ package mle_pkg;
   // settings: sigma0, limit x y lnN b s, lo x y N b s, hi x y N b s
   localparam int SETTINGS = 16;
   localparam logic [SETTINGS*32-1:0] SETTINGS_DEFAULT = {
-    32'h40400000, 32'h45800000, 32'h49800000, 32'h41000000, 32'h41000000,
-    32'h3f000000, 32'h00000000, 32'h3f800000, 32'hbf800000, 32'hbf800000,
+    32'h40400000, 32'h45800000, 32'h49800000, 32'h40f00000, 32'h40f00000,
+    32'h3f000000, 32'h00000000, 32'h3f800000, 32'hbf000000, 32'hbf000000,
     32'h3f000000, 32'h42800000, 32'h3f000000, 32'h3f800000, 32'h3f800000,
     32'h3fa66666
   };
