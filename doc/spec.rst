@@ -98,6 +98,7 @@ For an edge position ``U`` (signed 4.16 integer), the segment and offset are
 
 The derivative ``G`` is the exact derivative of the stored quadratic divided by
 ``h``, so the edge values and their derivatives come from one table.
+The 128 coefficient triples are listed in ``erf_table.rst``.
 
 Edge values
 -----------
