@@ -70,7 +70,17 @@ within 32 cycles of the rise of ``rst_n``.
 
 Windows go to the four banks in strict rotation, window ``n`` since reset to
 bank ``n mod 4``, and are dispatched in arrival order. Results therefore leave
-in arrival order. The link cases are resolved as follows.
+in arrival order. The rotation counts complete windows only, so a window
+that is cut short or dropped leaves the next header on the same bank and
+slot.
+
+Pixel words are written as their second beat arrives, and the header word is
+written in the cycle after the last pixel beat. A window is complete, and can
+be dispatched, once its header word is in the bank. A window cut short
+therefore never writes its header word, and a stream of cut windows cannot
+outgrow the four-word write buffer. Replay reads take a bank before any
+write, and a write waits in the buffer until a cycle in which its bank is
+not read. The link cases are resolved as follows.
 
 =============================================  =================================================
 case                                           outcome
@@ -82,8 +92,14 @@ header while a window is incomplete            the partial window is discarded a
                                                header starts a window
 header when the bank next in rotation is full  the window is dropped, no credit is returned,
                                                counted in ``windows_dropped``; the rotation
-                                               does not advance
+                                               does not advance; its 25 pixel beats are not
+                                               counted as discarded
 =============================================  =================================================
+
+A bank fills only when the sender breaks the credit rule, because 72 credits
+and in-order freeing keep at most 18 windows in each bank. Each counter
+changes one cycle after its event, ``windows_received`` when the header word
+is written.
 
 Result port
 -----------
@@ -103,7 +119,9 @@ word  contents
 ====  ========================================================================
 
 The latency from dispatch to word 0 is the same for every window. Fits leave
-in the order in which their windows arrived.
+in the order in which their windows arrived. While ``res_valid`` is low,
+``res_first`` is low and ``res_data`` holds its last value, or zero after a
+reset. ``results_sent`` counts each word 0 as it leaves.
 
 Tile ports
 ----------
@@ -150,7 +168,9 @@ A pass is fourteen beats two cycles apart, a head beat and then pixel words 0
 to 12. The head beat carries the window header in bits 63:0 (reserved bits
 zero), the pass number (0 to 10) in bits 67:64 and the slot (0 to 2) in bits
 69:68. Pixel word ``w`` carries pixels ``4w`` to ``4w + 3``, pixel ``4w + q``
-in bits ``32q + 31 : 32q`` as ``{g, d}``. Pixels 49 to 51 are zero.
+in bits ``32q + 31 : 32q`` as ``{g, d}``. Pixels 49 to 51 are zero. Between beats
+``wb_*_valid`` and ``wb_*_sel`` are low and ``wb_*_data`` holds its last
+value.
 
 Result bus
 ----------
@@ -193,9 +213,10 @@ Feeder registers (hop 0)
 address  name              type  contents
 =======  ================  ====  ==========================================
 0x00     control           RW    bit 0 ``pause``: no new dispatch
-0x01     status            R     bit 0 ``idle``: no window waiting or in a
-                                 slot; bit 1 ``refresh_busy``
-0x02     windows_received  R     snapshot, windows written to a bank
+0x01     status            R     bit 0 ``idle``: no window in a slot;
+                                 bit 1 ``refresh_busy``; bit 2 ``empty``:
+                                 no window waiting and none in a slot
+0x02     windows_received  R     snapshot, windows complete in a bank
 0x03     windows_dropped   R     snapshot
 0x04     windows_cut       R     snapshot
 0x05     beats_discarded   R     snapshot
