@@ -253,7 +253,7 @@ def edge_inputs(rng, fits):
             operands = entry["operands"]
             inputs.append((operands["x_f"], operands["y_f"], operands["w_f"]))
     low_w = model.fix(model.frecip(model.from_float(3.0)), 16)
-    high_w = model.fix(model.frecip(model.from_float(0.25)), 16)
+    high_w = min(model.fix(model.frecip(model.from_float(0.25)), 16), (1 << 18) - 1)
     corners = [-(1 << 19), (1 << 19) - 1, 0, 7 << 16, -(1 << 16), 1 << 15]
     for x_f in corners:
         for w_f in (0, 1, low_w, 1 << 16, high_w, (1 << 18) - 1):
