@@ -1,0 +1,200 @@
+module mle_tile_settings (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            ring_clk,
+  input  logic                            ring_rst_n,
+  input  logic                            ring_access,
+  input  logic                            ring_write,
+  input  logic [5:0]                      ring_addr,
+  input  logic [31:0]                     ring_wdata,
+  output logic [31:0]                     ring_rdata,
+  input  logic                            idle,
+  input  logic                            fit_sent,
+  input  logic                            fit_flagged,
+  output logic [mle_pkg::SETTINGS*32-1:0] settings
+);
+
+  localparam int WORDS = mle_pkg::SETTINGS;
+
+  localparam logic [5:0] ADDR_COMMAND = 6'h10;
+  localparam logic [5:0] ADDR_STATUS = 6'h11;
+  localparam logic [5:0] ADDR_FITS_DONE = 6'h12;
+  localparam logic [5:0] ADDR_FITS_FLAGGED = 6'h13;
+  localparam logic [5:0] ADDR_SCRATCH = 6'h3f;
+
+  // ring domain
+  logic [WORDS*32-1:0] shadow;
+  logic [31:0]         scratch;
+  logic                start;
+  logic                request;
+  logic                busy;
+  logic                load;
+  logic                finish;
+  logic                done;
+  logic                refused;
+  logic                defaults;
+  logic [31:0]         fits_done;
+  logic [31:0]         fits_flagged;
+
+  // held for the compute side
+  logic [WORDS*32-1:0] hold_settings;
+  logic                hold_apply;
+
+  // compute domain
+  logic                acknowledge;
+  logic                stale;
+  logic                grant;
+  logic                complete;
+  logic                held_valid;
+  logic                copy;
+  logic                using_defaults;
+  logic [31:0]         done_count;
+  logic [31:0]         flagged_count;
+
+  // held for the ring side
+  logic                snapshot_done;
+  logic                snapshot_refused;
+  logic                snapshot_defaults;
+  logic [31:0]         snapshot_done_count;
+  logic [31:0]         snapshot_flagged_count;
+
+  // ring writes
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      shadow <= mle_pkg::SETTINGS_DEFAULT;
+      scratch <= '0;
+    end else if (ring_access && ring_write) begin
+      if (ring_addr < 6'(WORDS)) begin
+        shadow[32*ring_addr[3:0] +: 32] <= ring_wdata;
+      end
+      if (ring_addr == ADDR_SCRATCH) begin
+        scratch <= ring_wdata;
+      end
+    end
+  end
+
+  assign start = ring_access & ring_write & (ring_addr == ADDR_COMMAND) & (ring_wdata[1:0] != 2'b00);
+
+  // ring reads
+  always_comb begin
+    ring_rdata = '0;
+    if (ring_addr < 6'(WORDS)) begin
+      ring_rdata = shadow[32*ring_addr[3:0] +: 32];
+    end
+    if (ring_addr == ADDR_STATUS) begin
+      ring_rdata = {28'd0, defaults, refused, done, busy};
+    end
+    if (ring_addr == ADDR_FITS_DONE) begin
+      ring_rdata = fits_done;
+    end
+    if (ring_addr == ADDR_FITS_FLAGGED) begin
+      ring_rdata = fits_flagged;
+    end
+    if (ring_addr == ADDR_SCRATCH) begin
+      ring_rdata = scratch;
+    end
+  end
+
+  // handshake
+  mle_handshake_ring u_handshake_ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .start      (start),
+    .ack_async  (acknowledge),
+    .req        (request),
+    .busy       (busy),
+    .load       (load),
+    .finish     (finish)
+  );
+
+  mle_handshake_compute u_handshake_compute (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_async (request),
+    .grant     (grant),
+    .ack       (acknowledge),
+    .pending   (),
+    .stale     (stale),
+    .complete  (complete)
+  );
+
+  // the hold registers have no reset, so that neither reset can change a
+  // value while the other side copies it.
+  always_ff @(posedge ring_clk) begin
+    if (load) begin
+      hold_settings <= shadow;
+      hold_apply <= ring_wdata[0];
+    end
+  end
+
+  // results and snapshots into the ring registers
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      done <= 1'b0;
+      refused <= 1'b0;
+      defaults <= 1'b0;
+      fits_done <= '0;
+      fits_flagged <= '0;
+    end else if (load) begin
+      done <= 1'b0;
+      refused <= 1'b0;
+    end else if (finish) begin
+      done <= snapshot_done;
+      refused <= snapshot_refused;
+      defaults <= snapshot_defaults;
+      fits_done <= snapshot_done_count;
+      fits_flagged <= snapshot_flagged_count;
+    end
+  end
+
+  // an apply waits for the tile to drain. A refresh, or a request left over
+  // from before the compute reset, completes at once.
+  mle_tile_validate u_validate (
+    .settings (hold_settings),
+    .valid    (held_valid)
+  );
+
+  assign grant = stale | ~hold_apply | idle;
+  assign copy = complete & hold_apply & ~stale & held_valid;
+
+  // applied settings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings <= mle_pkg::SETTINGS_DEFAULT;
+      using_defaults <= 1'b1;
+    end else if (copy) begin
+      settings <= hold_settings;
+      using_defaults <= 1'b0;
+    end
+  end
+
+  // fit counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_count <= '0;
+      flagged_count <= '0;
+    end else if (fit_sent) begin
+      done_count <= done_count + 32'd1;
+      if (fit_flagged) begin
+        flagged_count <= flagged_count + 32'd1;
+      end
+    end
+  end
+
+  // snapshots, also without reset
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      snapshot_done <= ~hold_apply | copy;
+      snapshot_refused <= hold_apply & ~stale & ~held_valid;
+      snapshot_defaults <= using_defaults & ~copy;
+      snapshot_done_count <= done_count;
+      snapshot_flagged_count <= flagged_count;
+    end
+  end
+
+  request_drained: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    copy |-> idle
+  );
+
+endmodule
