@@ -325,38 +325,49 @@ Inside a tile, ``t0`` is the cycle in which a head beat addressed to the tile
 stands in its bus register. Pixel word ``w`` stands there at ``t0 + 2 + 2w``.
 Every later step of the tile runs at a fixed offset from ``t0``.
 
-============================================  ==========  ==================
-step (two engines)                            budget      cycles after t0
-============================================  ==========  ==================
-pixels through the engines                    100         4 to 104
-engine drain to the twenty sums               30          134
-solver stage A (conversion and LDL)           100         234
-solver stage B to ``s``, ``x``, ``y``         30          264
-edge-function unit to a full table            25          289
-margin to the slot's next pass (``t0 + 3P``)  11          300
-============================================  ==========  ==================
+The tile's steps follow at fixed offsets from ``t0``. Engine 0 takes pixel
+``2j`` at ``t0 + 12 + 4j`` and engine 1 takes pixel ``2j + 1`` two cycles
+later, so that both engines share one read port of the pixel buffer and the
+tables.
 
-The bounds stage starts from a copy of ``L`` and ``r`` when stage A ends and
-runs beside stage B. Each solver stage accepts a new pass every ``P`` cycles,
-so its own schedule must take at most 90 cycles. An assertion in the tile
-fails when a pass starts and its slot's table is not complete.
+============================================  ==========  =============
+step (two engines)                            cycles      ends at
+============================================  ==========  =============
+pixels through the engines                    96          t0 + 108
+engine drain to the twenty sums               26          t0 + 134
+solver stage A (conversion and LDL)           84          t0 + 218
+solver stage B to ``s``, ``x``, ``y``         33          t0 + 251
+edge-function unit to a full table            24          t0 + 275
+margin to the slot's next pass (``t0 + 3P``)  25          t0 + 300
+bounds after pass 10, in stage B              57          t0 + 275
+formatter to word 0 in the result register    2           t0 + 277
+============================================  ==========  =============
+
+The engine operands of the slot follow at ``t0 + 257``. Stage A is busy for
+84 cycles and stage B for 57 of every ``P``, so each accepts a new pass every
+100 cycles. Stage B takes its factors from stage A's registers and reads each
+one before stage A's next pass overwrites it, which holds while passes reach
+the solver at least ``P`` cycles apart.
+
+An assertion in the tile fails when a pass starts and its slot's table is
+not complete.
 
 Fit latency runs from the dispatch (the cycle in which the head beat of pass 0
 stands in the feeder's window-bus register) to the first result word at
 ``res_data``. A window reaches tile ``k`` after ``k + 1`` hops and its
-results take ``4 - k`` hops and the collector's register to the east edge, so
+results take ``4 - k`` hops to the east edge, so
 every window sees the same latency. The credit of a window rises exactly
 ``30 P + 28`` cycles after its dispatch, so the testbench takes the dispatch
 from the credit, and the latency it measures covers every step after the
 feeder's timetable::
 
-    latency = (k + 1) + 30 P + T_tile + (4 - k) + 1 = 30 P + T_tile + 6
+    latency = (k + 1) + 30 P + T_tile + (4 - k) = 30 P + T_tile + 5
 
-``T_tile`` runs from ``t0`` of pass 10 to the first result word leaving the
-tile's result-bus register. It must be at most 294 cycles so that the
-latency stays within 3,300 cycles. With the budgets above (pixels to 104,
-drain to 134, stage A to 234, bounds at most 50 cycles, formatter at most 4)
-it is at most 288.
+``T_tile`` runs from ``t0`` of pass 10 to the first result word in the
+tile's result-bus register, 277 cycles by the table above, so the latency is
+3,282 cycles against the limit of 3,300. The ``4 - k`` hops run through the
+result-bus registers of the tiles east of tile ``k`` and the collector's
+register.
 
 Results from different tiles never meet on the result bus. Every fit's first
 word reaches the collector a fixed time after its slot's boundary, and those
