@@ -60,8 +60,8 @@ drop between beats of a window.
 One credit is room for one whole window. After the compute domain leaves
 reset the block waits 32 cycles and then raises ``win_credit`` for 72
 consecutive cycles. After that it returns one credit for every window whose
-last pass has been read, exactly ``30 P + 28`` cycles (3,028) after the
-window's dispatch, and one for every window cut short, in the cycle after
+last pass has been read, exactly ``30 P + 25`` cycles (3,025) after the
+window's dispatch, and one for every window cut short, three cycles after
 the cutting header. When both fall in one cycle the second credit follows in
 the next free cycle. The sender must
 not send a header beat without a credit. The sender's credit count and partial

@@ -357,7 +357,7 @@ stands in the feeder's window-bus register) to the first result word at
 ``res_data``. A window reaches tile ``k`` after ``k + 1`` hops and its
 results take ``4 - k`` hops to the east edge, so
 every window sees the same latency. The credit of a window rises exactly
-``30 P + 28`` cycles after its dispatch, so the testbench takes the dispatch
+``30 P + 25`` cycles after its dispatch, so the testbench takes the dispatch
 from the credit, and the latency it measures covers every step after the
 feeder's timetable::
 

@@ -1,0 +1,15 @@
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+  logic enable;
+
+  // transparent while the clock is low
+  always_latch begin
+    if (!CLK) enable = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+endmodule
