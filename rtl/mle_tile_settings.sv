@@ -64,8 +64,10 @@ module mle_tile_settings (
       shadow <= mle_pkg::SETTINGS_DEFAULT;
       scratch <= '0;
     end else if (ring_access && ring_write) begin
-      if (ring_addr < 6'(WORDS)) begin
-        shadow[32*ring_addr[3:0] +: 32] <= ring_wdata;
+      for (int i = 0; i < WORDS; i++) begin
+        if (ring_addr == 6'(i)) begin
+          shadow[32*i +: 32] <= ring_wdata;
+        end
       end
       if (ring_addr == ADDR_SCRATCH) begin
         scratch <= ring_wdata;
@@ -78,8 +80,10 @@ module mle_tile_settings (
   // ring reads
   always_comb begin
     ring_rdata = '0;
-    if (ring_addr < 6'(WORDS)) begin
-      ring_rdata = shadow[32*ring_addr[3:0] +: 32];
+    for (int i = 0; i < WORDS; i++) begin
+      if (ring_addr == 6'(i)) begin
+        ring_rdata = shadow[32*i +: 32];
+      end
     end
     if (ring_addr == ADDR_STATUS) begin
       ring_rdata = {28'd0, defaults, refused, done, busy};
