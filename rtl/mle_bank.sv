@@ -1,5 +1,6 @@
 module mle_bank (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         read,
   input  logic [7:0]   read_address,
   input  logic         write,
@@ -18,6 +19,7 @@ module mle_bank (
   for (genvar column = 0; column < 4; column++) begin : g_sram
     mle_sram u_sram (
       .clk    (clk),
+      .rst_n  (rst_n),
       .enable (enable),
       .write  (write),
       .addr   (address),

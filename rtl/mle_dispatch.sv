@@ -68,7 +68,12 @@ module mle_dispatch (
   logic [3:0] issue_pass;
   logic [1:0] issue_slot;
 
-  // read pipeline beside the macro and its output register
+  // read pipeline: the macro's input register, the macro and its output register
+  logic       request_valid;
+  logic       request_head;
+  logic [1:0] request_tile;
+  logic [3:0] request_pass;
+  logic [1:0] request_slot;
   logic       macro_valid;
   logic       macro_head;
   logic [1:0] macro_tile;
@@ -249,13 +254,26 @@ module mle_dispatch (
     end
   end
 
-  // the bank slot is free once the last word of pass 10 has been read
-  assign free_valid = issue_valid & issue_last;
-  assign free_bank = issue_tile;
+  // The bank slot is free once the last word of pass 10 has been read. The
+  // register keeps the credit 30 P + 25 cycles after the dispatch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_bank <= '0;
+    end else begin
+      free_valid <= issue_valid & issue_last;
+      free_bank <= issue_tile;
+    end
+  end
 
   // read pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_head <= 1'b0;
+      request_tile <= '0;
+      request_pass <= '0;
+      request_slot <= '0;
       macro_valid <= 1'b0;
       macro_head <= 1'b0;
       macro_tile <= '0;
@@ -267,11 +285,16 @@ module mle_dispatch (
       data_pass <= '0;
       data_slot <= '0;
     end else begin
-      macro_valid <= issue_valid;
-      macro_head <= issue_head;
-      macro_tile <= issue_tile;
-      macro_pass <= issue_pass;
-      macro_slot <= issue_slot;
+      request_valid <= issue_valid;
+      request_head <= issue_head;
+      request_tile <= issue_tile;
+      request_pass <= issue_pass;
+      request_slot <= issue_slot;
+      macro_valid <= request_valid;
+      macro_head <= request_head;
+      macro_tile <= request_tile;
+      macro_pass <= request_pass;
+      macro_slot <= request_slot;
       data_valid <= macro_valid;
       data_head <= macro_head;
       data_tile <= macro_tile;

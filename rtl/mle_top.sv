@@ -107,6 +107,7 @@ module mle_top (
 
   mle_bank u_bank_0 (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .read          (read_enable[0]),
     .read_address  (read_address[7:0]),
     .write         (write_enable[0]),
@@ -117,6 +118,7 @@ module mle_top (
 
   mle_bank u_bank_1 (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .read          (read_enable[1]),
     .read_address  (read_address[15:8]),
     .write         (write_enable[1]),
@@ -127,6 +129,7 @@ module mle_top (
 
   mle_bank u_bank_2 (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .read          (read_enable[2]),
     .read_address  (read_address[23:16]),
     .write         (write_enable[2]),
@@ -137,6 +140,7 @@ module mle_top (
 
   mle_bank u_bank_3 (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .read          (read_enable[3]),
     .read_address  (read_address[31:24]),
     .write         (write_enable[3]),

@@ -10,7 +10,7 @@ module tb_top;
   localparam int MAX_WINDOWS = 4096;
 
   // dispatch lies this many cycles after its slot boundary
-  localparam int READ_LATENCY = 4;
+  localparam int READ_LATENCY = 5;
 
   // win_credit rises this many cycles after the compute reset's release
   localparam int CREDIT_START = mle_pkg::CREDIT_DELAY;
@@ -459,6 +459,15 @@ module tb_top;
     ring_write(0, 6'h00, {31'd0, value});
   endtask
 
+  // empty: no window waiting and none in a slot; idle: no window in a slot
+  task automatic expect_empty(input bit value);
+    logic [31:0] status;
+    ring_read(0, 6'h01, status);
+    if (status[2] !== value) begin
+      fail($sformatf("empty reads %b, expected %b", status[2], value));
+    end
+  endtask
+
   task automatic expect_idle(input bit value);
     logic [31:0] status;
     ring_read(0, 6'h01, status);
@@ -545,7 +554,7 @@ module tb_top;
       fail($sformatf("%0d credits, expected %0d", credits_seen, CREDITS + 120));
     end
     expect_counters(120, 0, 0, 0);
-    expect_idle(1'b1);
+    expect_empty(1'b1);
     refresh(5);
     ring_expect(5, 6'h00, 32'd120, "results_sent");
   endtask
@@ -620,7 +629,8 @@ module tb_top;
     credit_mark = credits_seen;
     send_stream(CREDITS, 5);
     drive_idle(200);
-    expect_idle(1'b0);
+    expect_empty(1'b0);
+    expect_idle(1'b1);
     if (dispatched != 3) begin
       fail($sformatf("%0d windows dispatched while paused", dispatched));
     end
@@ -650,7 +660,7 @@ module tb_top;
       fail($sformatf("window after the drops went to tile %0d", tile_of[serial]));
     end
     expect_counters(4 + CREDITS, 2, 2, 5);
-    expect_idle(1'b1);
+    expect_empty(1'b1);
 
     // A stream of cuts during replay reads, every header with a credit.
     // Twelve whole windows keep every slot busy.
@@ -667,13 +677,13 @@ module tb_top;
     drain(300 * P);
     $display("write buffer peak %0d words", buffer_peak);
     expect_counters(17 + CREDITS, 2, 122, 5);
-    expect_idle(1'b1);
+    expect_empty(1'b1);
   endtask
 
   task automatic test_pause();
     int serial;
     check_startup();
-    expect_idle(1'b1);
+    expect_empty(1'b1);
     set_pause(1'b1);
     repeat (4) @(posedge clk);
     send_stream(12, 10);
@@ -681,7 +691,7 @@ module tb_top;
     if (dispatched != 0) begin
       fail($sformatf("%0d windows dispatched while paused", dispatched));
     end
-    expect_idle(1'b0);
+    expect_empty(1'b0);
     set_pause(1'b0);
     // pause set again after some dispatches: running windows finish
     wait (dispatched > 0);
@@ -698,7 +708,7 @@ module tb_top;
     end
     set_pause(1'b0);
     drain(300 * P);
-    expect_idle(1'b1);
+    expect_empty(1'b1);
     expect_counters(12, 0, 0, 0);
   endtask
 
@@ -760,7 +770,7 @@ module tb_top;
     send_stream(20, 10);
     drain(300 * P);
     expect_counters(20, 0, 0, 1);
-    expect_idle(1'b1);
+    expect_empty(1'b1);
   endtask
 
   task automatic test_ring_reset();
@@ -858,7 +868,7 @@ module tb_top;
     if (!flit[41] || flit[40:38] != 3'd0) begin
       fail($sformatf("flit for hop 1 left as %h", flit));
     end
-    expect_idle(1'b1);
+    expect_empty(1'b1);
   endtask
 
   initial begin
