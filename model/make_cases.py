@@ -149,6 +149,14 @@ APPLIED_SETTINGS = (
 
 REFUSED_SETTINGS = APPLIED_SETTINGS[:10] + (0.1,) + APPLIED_SETTINGS[11:]
 
+# Every step is clamped, so the result depends on the start estimate.
+CREEP_SETTINGS = (
+    1.2,
+    0.01, 0.01, 0.01, 0.1, 0.01,
+    -0.5, -0.5, 1.0, 0.0, 0.5,
+    7.5, 7.5, 1048576.0, 4096.0, 3.0,
+)
+
 
 def settings_words(values):
     return [model.from_float(v) for v in values]
@@ -186,7 +194,9 @@ def main(argv=None):
 
     applied = settings_words(APPLIED_SETTINGS)
     refused = settings_words(REFUSED_SETTINGS)
+    creep = settings_words(CREEP_SETTINGS)
     assert model.settings_accepted(applied)
+    assert model.settings_accepted(creep)
     assert not model.settings_accepted(refused)
 
     lines = [
@@ -198,6 +208,8 @@ def main(argv=None):
                    "all-zero, saturated, flat, edge, corner, narrow, wide and single-pixel windows"),
         write_case(args.output, "applied", 1004, sustained_windows(1004, 8, 0x000300), applied,
                    "noisy spots under a valid non-default settings set"),
+        write_case(args.output, "creep", 1006, sustained_windows(1006, 8, 0x000400), creep,
+                   "noisy spots under step limits so small that every step is clamped"),
     ]
     write_settings(args.output, "refused", 1005, refused)
     lines.append("refused 0 settings set that apply refuses (lo_s 0.1), no windows")
