@@ -1,0 +1,13 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, upright Metal4 straps, and Metal5 straps that are the tile's supply pins
+define_pdn_grid -name tile -voltage_domains CORE -pins Metal5
+add_pdn_stripe -grid tile -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid tile -layer Metal4 -width 2.0 -pitch 40.32 -offset 20.16
+add_pdn_stripe -grid tile -layer Metal5 -width 4.0 -pitch 30.24 -offset 15.12
+add_pdn_connect -grid tile -layers {Metal1 Metal4}
+add_pdn_connect -grid tile -layers {Metal4 Metal5}

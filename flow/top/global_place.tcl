@@ -1,0 +1,2 @@
+source $::env(LEVEL_DIR)/ports.tcl
+source $::env(LEVEL_DIR)/stitch.tcl
