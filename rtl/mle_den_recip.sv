@@ -1,13 +1,17 @@
 module mle_den_recip (
   input  logic        clk,
-  input  logic [1:0]  phase,
+  input  logic        load,
+  input  logic [1:0]  first,
   input  logic [24:0] den,
   output logic [4:0]  exponent,
-  output logic [16:0] weight
+  output logic [16:0] weight,
+  output logic [16:0] weight_next
 );
 
   // den is taken in phase 0 (tau 4 of the engine), exponent is valid from
-  // tau 6 to 9 and weight from tau 15 to 18
+  // tau 6 to 9 and weight from tau 15 to 18. load is high in phase 1, and
+  // both bits of first in phase 2, one for the early steps and one for the
+  // late steps and the weight.
 
   logic [24:0] den_held;
   logic [4:0]  exponent_next;
@@ -53,7 +57,7 @@ module mle_den_recip (
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    if (load) begin
       exponent <= exponent_next;
       fraction <= fraction_next;
       fraction_late <= fraction;
@@ -63,26 +67,31 @@ module mle_den_recip (
   // quotient bit 16 is always set, so eight cycles of two restoring steps
   // give bits 15 to 0 of floor(2^41 / divisor)
   assign first_remainder = 25'(26'h2000000 - {2'b01, fraction});
-  assign early_step = two_steps(phase == 2'd2 ? first_remainder : remainder_early, fraction);
-  assign late_step = two_steps(phase == 2'd2 ? remainder_early : remainder_late, fraction_late);
+  assign early_step = two_steps(first[0] ? first_remainder : remainder_early, fraction);
+  assign late_step = two_steps(first[1] ? remainder_early : remainder_late, fraction_late);
 
   always_ff @(posedge clk) begin
     remainder_early <= early_step[24:0];
     remainder_late <= late_step[24:0];
-    if (phase == 2'd2) begin
+    if (first[0]) begin
       quotient_early <= {6'd0, early_step[26:25]};
-      quotient_late <= {6'd0, quotient_early, late_step[26:25]};
     end else begin
       quotient_early <= {quotient_early[5:0], early_step[26:25]};
+    end
+    if (first[1]) begin
+      quotient_late <= {6'd0, quotient_early, late_step[26:25]};
+    end else begin
       quotient_late <= {quotient_late[13:0], late_step[26:25]};
     end
   end
 
   // Wm is the rounded half of 2^16 + quotient. Ties cannot occur, because
   // 2^(e+17) / den is an integer only for den = 2^e, and then it is even.
+  assign weight_next = 17'h08000 + 17'((18'(quotient_late) + 18'd1) >> 1);
+
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
-      weight <= 17'h08000 + 17'((18'(quotient_late) + 18'd1) >> 1);
+    if (first[1]) begin
+      weight <= weight_next;
     end
   end
 

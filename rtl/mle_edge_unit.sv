@@ -21,8 +21,7 @@ module mle_edge_unit (
   // step s is s cycles after edge_valid. The sixteen edges share one
   // pipeline, x edges 0 to 7 and then y edges 0 to 7. Edge k is rounded in
   // step k + 2, and the differences with edge k - 1 are written in steps
-  // k + 6 (dE), k + 7 (E) and k + 8 (sE), so the table is complete after
-  // step 23.
+  // k + 6 (dE) and k + 8 (E and sE), so the table is complete after step 23.
   localparam logic [4:0] LAST_STEP = 5'd23;
 
   function automatic logic signed [17:0] clamp_18(input logic signed [23:0] value);
@@ -46,7 +45,6 @@ module mle_edge_unit (
   endfunction
 
   logic [4:0]         step;
-  logic signed [19:0] x_position;
   logic signed [19:0] y_position;
   logic [17:0]        width;
   logic               saturation;
@@ -67,35 +65,39 @@ module mle_edge_unit (
   always_ff @(posedge clk) begin
     if (edge_valid && !busy) begin
       table_slot <= edge_slot;
-      x_position <= edge_xf;
       y_position <= edge_yf;
       width <= edge_wf;
     end
   end
 
-  // x_f * w_f in steps 1 and 2, y_f * w_f in steps 2 and 3, then G * U
+  // x_f * w_f in steps 1 and 2, y_f * w_f in steps 2 and 3, then G * U; the
+  // first operand and the choice of the second are registered a step ahead
   logic signed [19:0] gu_a;
   logic signed [18:0] gu_b;
+  logic               gu_width;
   logic signed [38:0] gu_product;
-  logic signed [19:0] late_u;
   logic signed [17:0] g_late;
+  logic signed [19:0] table_u;
 
-  always_comb begin
-    case (step)
-      5'd1: begin
-        gu_a = x_position;
-        gu_b = $signed({1'b0, width});
-      end
-      5'd2: begin
-        gu_a = y_position;
-        gu_b = $signed({1'b0, width});
-      end
-      default: begin
-        gu_a = late_u;
-        gu_b = 19'(g_late);
-      end
-    endcase
+  always_ff @(posedge clk) begin
+    if (edge_valid && !busy) begin
+      gu_a <= edge_xf;
+    end else if (busy && step == 5'd1) begin
+      gu_a <= y_position;
+    end else begin
+      gu_a <= table_u;
+    end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gu_width <= 1'b0;
+    end else begin
+      gu_width <= (edge_valid && !busy) || (busy && step == 5'd1);
+    end
+  end
+
+  assign gu_b = gu_width ? $signed({1'b0, width}) : 19'(g_late);
 
   mle_mul18 #(
     .A_WIDTH (20),
@@ -144,9 +146,9 @@ module mle_edge_unit (
   logic signed [12:0] c2;
   logic signed [21:0] c0_table;
   logic signed [17:0] c1_table;
-  logic signed [12:0] c2_table;
+  logic signed [19:0] c2_low;
+  logic signed [18:0] c2_high;
   logic [12:0]        offset_table;
-  logic signed [19:0] table_u;
 
   mle_erf_table u_erf (
     .index ({~edge_u[19], edge_u[18:13]}),
@@ -158,9 +160,14 @@ module mle_edge_unit (
   always_ff @(posedge clk) begin
     c0_table <= c0;
     c1_table <= c1;
-    c2_table <= c2;
     offset_table <= edge_u[12:0];
     table_u <= edge_u;
+  end
+
+  // C2 * t is formed as two partial products in the step of the table read
+  always_ff @(posedge clk) begin
+    c2_low <= c2 * $signed({1'b0, edge_u[6:0]});
+    c2_high <= c2 * $signed({1'b0, edge_u[12:7]});
   end
 
   // G and the Horner term C1 * 2^13 + C2 * t
@@ -171,7 +178,7 @@ module mle_edge_unit (
   logic signed [21:0] c0_late;
   logic [12:0]        offset_late;
 
-  assign c2_offset = c2_table * $signed({1'b0, offset_table});
+  assign c2_offset = (27'(c2_high) <<< 7) + 27'(c2_low);
   assign slope_sum = (33'(c1_table) <<< 13) + (33'(c2_offset) <<< 1);
   assign slope_biased = slope_sum + 33'sh1fff + 33'(slope_sum[14]);
 
@@ -180,7 +187,6 @@ module mle_edge_unit (
     horner <= (32'(c1_table) <<< 13) + 32'(c2_offset);
     c0_late <= c0_table;
     offset_late <= offset_table;
-    late_u <= table_u;
   end
 
   // t * (C1 * 2^13 + C2 * t) and G * w_f
@@ -212,9 +218,12 @@ module mle_edge_unit (
     c0_product <= c0_late;
   end
 
-  // F, H and the dEx difference
+  // F, H and the dEx difference; F is rounded in the step after its sum
   logic signed [48:0] phi_sum;
-  logic signed [48:0] phi_biased;
+  logic signed [18:0] phi_high;
+  logic               phi_half;
+  logic               phi_sticky;
+  logic               phi_up;
   logic signed [18:0] phi;
   logic signed [18:0] phi_previous;
   logic signed [23:0] h_rounded;
@@ -223,12 +232,15 @@ module mle_edge_unit (
   logic signed [23:0] de_rounded;
 
   assign phi_sum = (49'(c0_product) <<< 26) + 49'(tx_product);
-  assign phi_biased = phi_sum + 49'sh1fffffff + 49'(phi_sum[30]);
+  assign phi_up = phi_half & (phi_sticky | phi_high[0]);
   assign h_rounded = round_16(gu_product);
   assign de_rounded = round_16(39'(gw_previous) - 39'(gw_product));
 
   always_ff @(posedge clk) begin
-    phi <= 19'(phi_biased >>> 30);
+    phi_high <= 19'(phi_sum >>> 30);
+    phi_half <= phi_sum[29];
+    phi_sticky <= phi_sum[28:0] != 29'd0;
+    phi <= phi_high + 19'(phi_up);
     phi_previous <= phi;
     h_edge <= clamp_18(h_rounded);
     gw_previous <= gw_product;
@@ -267,7 +279,7 @@ module mle_edge_unit (
 
   assign h_step = busy && step >= 5'd6 && step <= 5'd21;
   assign write_de = h_step && step != 5'd6 && step != 5'd14;
-  assign write_e = busy && step >= 5'd7 && step <= 5'd22 && step != 5'd7 && step != 5'd15;
+  assign write_e = busy && step >= 5'd8 && step <= 5'd23 && step != 5'd8 && step != 5'd16;
   assign write_se = busy && step >= 5'd8 && step != 5'd8 && step != 5'd16;
   assign table_done = busy && step == LAST_STEP;
 

@@ -16,7 +16,10 @@ module mle_fp_add (
   logic        a_larger;
   logic [30:0] larger;
   logic [30:0] smaller;
-  logic [7:0]  distance;
+  logic [7:0]  distance_ab;
+  logic [7:0]  distance_ba;
+  logic [4:0]  shift_ab;
+  logic [4:0]  shift_ba;
 
   logic [23:0] s1_larger;
   logic [23:0] s1_smaller;
@@ -57,15 +60,22 @@ module mle_fp_add (
   assign nan_b = top_b & (b[22:0] != 23'd0);
   assign mag_a = zero_a ? 31'd0 : a[30:0];
   assign mag_b = zero_b ? 31'd0 : b[30:0];
-  assign a_larger = mag_a >= mag_b;
   assign larger = a_larger ? mag_a : mag_b;
   assign smaller = a_larger ? mag_b : mag_a;
-  assign distance = larger[30:23] - smaller[30:23];
+
+  // The order is taken from the words as they stand. It differs from the
+  // order of the flushed magnitudes only for two zeros, whose sum is special.
+  // Both exponent distances are formed beside the comparison.
+  assign a_larger = a[30:0] >= b[30:0];
+  assign distance_ab = a[30:23] - b[30:23];
+  assign distance_ba = b[30:23] - a[30:23];
+  assign shift_ab = (distance_ab > 8'd27) ? 5'd27 : distance_ab[4:0];
+  assign shift_ba = (distance_ba > 8'd27) ? 5'd27 : distance_ba[4:0];
 
   always_ff @(posedge clk) begin
     s1_larger <= {larger[30:23] != 8'd0, larger[22:0]};
     s1_smaller <= {smaller[30:23] != 8'd0, smaller[22:0]};
-    s1_shift <= (distance > 8'd27) ? 5'd27 : distance[4:0];
+    s1_shift <= a_larger ? shift_ab : shift_ba;
     s1_exp <= larger[30:23];
     s1_sign <= a_larger ? a[31] : b[31];
     s1_subtract <= a[31] ^ b[31];

@@ -45,6 +45,11 @@ module mle_pixel_engine
   //
   // m0, m1 and m6 take two stages and m2 to m5 three, so that every addend
   // reaches the sums between tau 22 and tau 25
+  //
+  // Every multiplier reads its operands from registers that are loaded in
+  // the cycle before, by the phase of that cycle, and so does every shift of
+  // the third stage. A source that is written in that same cycle is read at
+  // its input instead.
 
   localparam int STAGES = 6;
   localparam int SHIFT_WIDTH = 41;
@@ -79,55 +84,102 @@ module mle_pixel_engine
     return value > 41'sd131071 || value < -41'sd131072;
   endfunction
 
-  function automatic logic [16:0] nq_of(input logic [SLOTS-1:0][16:0] values, input logic [1:0] slot);
+  // operands of the slot whose bit is set
+  function automatic logic [16:0] nq_of(input logic [SLOTS-1:0][16:0] values, input logic [SLOTS-1:0] slot_hot);
+    logic [16:0] value;
+    value = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      value = value | (values[s] & {17{slot_hot[s]}});
+    end
+    return value;
+  endfunction
+
+  function automatic logic [19:0] bq_of(input logic [SLOTS-1:0][19:0] values, input logic [SLOTS-1:0] slot_hot);
+    logic [19:0] value;
+    value = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      value = value | (values[s] & {20{slot_hot[s]}});
+    end
+    return value;
+  endfunction
+
+  function automatic logic [2:0] kn_of(input logic [SLOTS-1:0][2:0] values, input logic [SLOTS-1:0] slot_hot);
+    logic [2:0] value;
+    value = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      value = value | (values[s] & {3{slot_hot[s]}});
+    end
+    return value;
+  endfunction
+
+  // one-hot choice of the value whose bit is set
+  function automatic logic [17:0] choose(input logic [3:0] hot, input logic [17:0] value0, input logic [17:0] value1,
+                                         input logic [17:0] value2, input logic [17:0] value3);
+    return ({18{hot[0]}} & value0) | ({18{hot[1]}} & value1) | ({18{hot[2]}} & value2) | ({18{hot[3]}} & value3);
+  endfunction
+
+  function automatic logic [5:0] choose_amount(input logic [3:0] hot, input logic [5:0] value0, input logic [5:0] value1,
+                                               input logic [5:0] value2, input logic [5:0] value3);
+    return ({6{hot[0]}} & value0) | ({6{hot[1]}} & value1) | ({6{hot[2]}} & value2) | ({6{hot[3]}} & value3);
+  endfunction
+
+  function automatic logic [SLOTS-1:0] slot_decode(input logic [1:0] slot);
     case (slot)
-      2'd0: return values[0];
-      2'd1: return values[1];
-      default: return values[2];
+      2'd0: return 3'b001;
+      2'd1: return 3'b010;
+      default: return 3'b100;
     endcase
   endfunction
 
-  function automatic logic [19:0] bq_of(input logic [SLOTS-1:0][19:0] values, input logic [1:0] slot);
-    case (slot)
-      2'd0: return values[0];
-      2'd1: return values[1];
-      default: return values[2];
-    endcase
-  endfunction
-
-  function automatic logic [2:0] kn_of(input logic [SLOTS-1:0][2:0] values, input logic [1:0] slot);
-    case (slot)
-      2'd0: return values[0];
-      2'd1: return values[1];
-      default: return values[2];
-    endcase
-  endfunction
-
+  // phase, and one-hot copies of it for the wide selects: m6 and m0, m1 and
+  // m2, m3, m4 and m5, the third stage, and strobes for the reciprocal
   logic [1:0] phase;
+  logic [1:0] phase_next;
   logic       enter;
+  logic [3:0] phase_next_hot;
+  logic [3:0] m6_phase;
+  logic [3:0] m1_phase;
+  logic [3:0] m3_phase;
+  logic [3:0] m4_phase;
+  logic [3:0] shift_phase;
+  logic       recip_load;
+  logic [1:0] recip_first;
+
+  assign enter = issue | phase == 2'd3;
+  assign phase_next = issue ? 2'd0 : phase + 2'd1;
+  assign phase_next_hot = 4'b0001 << phase_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd0;
-    end else if (issue) begin
-      phase <= 2'd0;
+      m6_phase <= 4'b0001;
+      m1_phase <= 4'b0001;
+      m3_phase <= 4'b0001;
+      m4_phase <= 4'b0001;
+      shift_phase <= 4'b0001;
+      recip_load <= 1'b0;
+      recip_first <= 2'b00;
     end else begin
-      phase <= phase + 2'd1;
+      phase <= phase_next;
+      m6_phase <= phase_next_hot;
+      m1_phase <= phase_next_hot;
+      m3_phase <= phase_next_hot;
+      m4_phase <= phase_next_hot;
+      shift_phase <= phase_next_hot;
+      recip_load <= phase_next == 2'd1;
+      recip_first <= {2{phase_next == 2'd2}};
     end
   end
-
-  assign enter = issue | phase == 2'd3;
 
   // input stage, tau 0 to 3
   logic               in_valid;
   logic               in_first;
   logic [1:0]         in_slot;
+  logic [SLOTS-1:0]   in_slot_hot;
   logic [5:0]         in_pixel;
   logic [2:0]         in_column;
   logic [2:0]         in_row;
   logic [15:0]        in_g;
-  logic signed [17:0] in_ex;
-  logic signed [17:0] in_ey;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,24 +194,25 @@ module mle_pixel_engine
   always_ff @(posedge clk) begin
     if (enter) begin
       in_slot <= issue_slot;
+      in_slot_hot <= slot_decode(issue_slot);
       in_pixel <= issue_pixel;
       in_column <= issue_column;
       in_row <= issue_row;
       in_g <= pixel_data[31:16];
-      in_ex <= table_column[17:0];
-      in_ey <= table_row[17:0];
     end
   end
 
   // pixel record, stage k covers tau 4k-2 to 4k+1
-  logic [STAGES:1]      stage_valid;
-  logic [STAGES:1]      stage_first;
-  logic [STAGES:1]      stage_saturated;
-  logic [STAGES:1]      saturation_event;
-  logic [3:1][1:0]      stage_slot;
-  logic [2:1][2:0]      stage_column;
-  logic [2:1][2:0]      stage_row;
-  logic [4:1][5:0]      stage_pixel;
+  logic [STAGES:1]        stage_valid;
+  logic [STAGES:1]        stage_first;
+  logic [STAGES:1]        stage_saturated;
+  logic [STAGES:1]        saturation_event;
+  logic [2:1][1:0]        stage_slot;
+  logic [3:1][SLOTS-1:0]  stage_slot_hot;
+  logic [2:1][2:0]        stage_column;
+  logic [2:1][2:0]        stage_row;
+  logic [4:1][5:0]        stage_pixel;
+  logic [2:0]             pixel_kn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,10 +227,12 @@ module mle_pixel_engine
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
       stage_saturated <= {stage_saturated[STAGES-1:1] | saturation_event[STAGES-1:1], 1'b0};
-      stage_slot <= {stage_slot[2:1], in_slot};
+      stage_slot <= {stage_slot[1], in_slot};
+      stage_slot_hot <= {stage_slot_hot[2:1], in_slot_hot};
       stage_column <= {stage_column[1], in_column};
       stage_row <= {stage_row[1], in_row};
       stage_pixel <= {stage_pixel[3:1], in_pixel};
+      pixel_kn <= kn_of(operand_kn, in_slot_hot);
     end else begin
       stage_saturated <= stage_saturated | saturation_event;
     end
@@ -185,31 +240,35 @@ module mle_pixel_engine
 
   // late reads: the remaining table values at tau 8, d + g at tau 14
   logic signed [17:0] late_ex;
-  logic signed [17:0] late_dex;
   logic signed [17:0] late_sex;
   logic signed [17:0] late_ey;
-  logic signed [17:0] late_dey;
   logic signed [17:0] late_sey;
   logic [16:0]        signal_sum;
 
-  assign late_table_read = phase == 2'd0 && stage_valid[2];
+  // The two read strobes are registered a cycle ahead, from the phase and
+  // stage_valid as they will stand.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_table_read <= 1'b0;
+      late_pixel_read <= 1'b0;
+    end else begin
+      late_table_read <= enter && (phase == 2'd1 ? stage_valid[1] : stage_valid[2]);
+      late_pixel_read <= !issue && phase == 2'd1 && stage_valid[3];
+    end
+  end
+
   assign late_table_slot = stage_slot[2];
   assign late_table_column = stage_column[2];
   assign late_table_row = stage_row[2];
-  assign late_pixel_read = phase == 2'd2 && stage_valid[4];
   assign late_pixel_index = stage_pixel[4];
+  assign signal_sum = 17'(pixel_data[15:0]) + 17'(pixel_data[31:16]);
 
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
       late_ex <= table_column[17:0];
-      late_dex <= table_column[35:18];
       late_sex <= table_column[53:36];
       late_ey <= table_row[17:0];
-      late_dey <= table_row[35:18];
       late_sey <= table_row[53:36];
-    end
-    if (phase == 2'd2) begin
-      signal_sum <= 17'(pixel_data[15:0]) + 17'(pixel_data[31:16]);
     end
   end
 
@@ -220,7 +279,7 @@ module mle_pixel_engine
   logic signed [35:0] m4_product;
   logic signed [35:0] m5_product;
   logic signed [35:0] m6_product;
-  logic signed [17:0] m0_a;
+  logic [16:0]        m0_nq;
   logic signed [17:0] m0_b;
   logic signed [17:0] m1_b;
   logic signed [17:0] m2_a;
@@ -245,30 +304,27 @@ module mle_pixel_engine
   logic signed [40:0] m2_out;
   logic               m2_saturated;
   logic signed [40:0] m3_out;
-  logic               m3_saturated;
   logic signed [40:0] m4_out;
   logic signed [35:0] m5_out;
+  logic signed [40:0] m2_shifted;
+  logic signed [40:0] m3_shifted;
+  logic signed [40:0] m4_shifted;
+  logic signed [17:0] r_hold;
+  logic [16:0]        weight;
+  logic [16:0]        weight_next;
+  logic signed [17:0] weight_operand;
 
-  // m6: the table products
-  always_comb begin
-    case (phase)
-      2'd0: begin
-        m6_a = in_ex;
-        m6_b = in_ey;
-      end
-      2'd1: begin
-        m6_a = late_dex;
-        m6_b = late_ey;
-      end
-      2'd2: begin
-        m6_a = late_sex;
-        m6_b = late_ey;
-      end
-      default: begin
-        m6_a = late_ex;
-        m6_b = late_sey;
-      end
-    endcase
+  assign weight_operand = $signed({1'b0, weight});
+
+  // m6: the table products, E straight from the early read and Tx from the late one
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      m6_a <= table_column[17:0];
+      m6_b <= table_row[17:0];
+    end else begin
+      m6_a <= choose(m6_phase, table_column[35:18], late_sex, late_ex, table_column[17:0]);
+      m6_b <= choose(m6_phase, table_row[17:0], late_ey, late_sey, table_row[17:0]);
+    end
   end
 
   mle_mul18 u_m6 (
@@ -281,36 +337,39 @@ module mle_pixel_engine
   // Ts1 stays unclamped for one cycle and is added to Ts2
   logic signed [20:0] m6_rounded;
   logic signed [21:0] m6_total;
+  logic signed [17:0] m6_clamped;
 
   assign m6_rounded = round_16(m6_product);
-  assign m6_total = phase == 2'd0 ? 22'(m6_rounded) + 22'(m6_out) : 22'(m6_rounded);
+  assign m6_total = m6_phase[0] ? 22'(m6_rounded) + 22'(m6_out) : 22'(m6_rounded);
+  assign m6_clamped = clamp_18(41'(m6_total));
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (m6_phase[3]) begin
       m6_out <= 20'(m6_rounded);
       m6_saturated <= 1'b0;
     end else begin
-      m6_out <= 20'(clamp_18(41'(m6_total)));
+      m6_out <= 20'(m6_clamped);
       m6_saturated <= clamps_18(41'(m6_total));
     end
   end
 
-  // m0: Nq times E, Tx, Ty and Ts
-  logic [1:0] nq_slot;
-
-  assign nq_slot = phase == 2'd2 ? stage_slot[1] : stage_slot[3];
-  assign m0_a = $signed({1'b0, nq_of(operand_nq, nq_slot)});
-
-  always_comb begin
-    case (phase)
-      2'd0: m0_b = 18'(m2_out);
-      default: m0_b = 18'(m6_out);
-    endcase
+  // m0: Nq times E, Tx, Ty and Ts; Ty comes clamped from the third stage of m2
+  always_ff @(posedge clk) begin
+    if (m6_phase[1]) begin
+      m0_nq <= nq_of(operand_nq, in_slot_hot);
+    end else begin
+      m0_nq <= nq_of(operand_nq, stage_slot_hot[3]);
+    end
+    if (m6_phase[3]) begin
+      m0_b <= clamp_18(m2_shifted);
+    end else begin
+      m0_b <= m6_clamped;
+    end
   end
 
   mle_mul18 u_m0 (
     .clk     (clk),
-    .a       (m0_a),
+    .a       ($signed({1'b0, m0_nq})),
     .b       (m0_b),
     .product (m0_product)
   );
@@ -325,23 +384,24 @@ module mle_pixel_engine
   logic signed [25:0] count_sum;
   logic [24:0]        den;
   logic [4:0]         exponent;
-  logic [16:0]        weight;
 
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
-      background <= 21'(bq_of(operand_bq, in_slot)) + 21'(in_g);
+      background <= 21'(bq_of(operand_bq, in_slot_hot)) + 21'(in_g);
     end
   end
 
-  assign count_sum = (26'(m0_out) <<< kn_of(operand_kn, stage_slot[1])) + 26'(background);
+  assign count_sum = (26'(m0_out) <<< pixel_kn) + 26'(background);
   assign den = count_sum < 26'sd1 ? 25'd1 : 25'(count_sum);
 
   mle_den_recip u_recip (
-    .clk      (clk),
-    .phase    (phase),
-    .den      (den),
-    .exponent (exponent),
-    .weight   (weight)
+    .clk         (clk),
+    .load        (recip_load),
+    .first       (recip_first),
+    .den         (den),
+    .exponent    (exponent),
+    .weight      (weight),
+    .weight_next (weight_next)
   );
 
   // partials, each held for the products that read it
@@ -389,17 +449,8 @@ module mle_pixel_engine
   assign exponent_late = hold_exponent[4];
 
   // m1: Wm times the partials
-  logic signed [17:0] weight_operand;
-
-  assign weight_operand = $signed({1'b0, weight});
-
-  always_comb begin
-    case (phase)
-      2'd0: m1_b = py_early;
-      2'd1: m1_b = pn_late;
-      2'd2: m1_b = ps_early;
-      default: m1_b = px_early;
-    endcase
+  always_ff @(posedge clk) begin
+    m1_b <= choose(m1_phase, hold_pn[2], ps_early, px_early, py_early);
   end
 
   mle_mul18 u_m1 (
@@ -428,48 +479,15 @@ module mle_pixel_engine
     endcase
   end
 
-  // m2 to m5: the final products
-  logic signed [17:0] r_hold;
-
-  always_comb begin
-    case (phase)
-      2'd0: begin
-        m2_a = q_y;
-        m2_b = pn_late;
-        m3_a = q_n;
-        m3_b = pn_late;
-        m4_a = q_x;
-        m4_b = py_late;
-        m5_b = py_late;
-      end
-      2'd1: begin
-        m2_a = late_ex;
-        m2_b = late_dey;
-        m3_a = q_y;
-        m3_b = py_late;
-        m4_a = q_x;
-        m4_b = px_late;
-        m5_b = px_late;
-      end
-      2'd2: begin
-        m2_a = q_n;
-        m2_b = ps_late;
-        m3_a = q_s;
-        m3_b = ps_late;
-        m4_a = q_y;
-        m4_b = ps_late;
-        m5_b = ps_late;
-      end
-      default: begin
-        m2_a = q_x;
-        m2_b = ps_early;
-        m3_a = $signed({1'b0, signal_sum});
-        m3_b = weight_operand;
-        m4_a = q_x;
-        m4_b = pn_late;
-        m5_b = pn_late;
-      end
-    endcase
+  // m2 to m5: the final products; m4 and m5 take the same b
+  always_ff @(posedge clk) begin
+    m2_a <= choose(m1_phase, table_column[17:0], q_n, q_x, q_y);
+    m2_b <= choose(m1_phase, table_row[35:18], ps_late, ps_early, pn_late);
+    m3_a <= choose(m3_phase, q_y, q_s, $signed({1'b0, signal_sum}), m1_out);
+    m3_b <= choose(m3_phase, py_late, ps_late, $signed({1'b0, weight_next}), pn_late);
+    m4_a <= choose(m4_phase, q_x, q_y, q_x, q_x);
+    m4_b <= choose(m4_phase, px_late, ps_late, pn_late, py_late);
+    m5_b <= choose(m4_phase, px_late, ps_late, pn_late, py_late);
   end
 
   mle_mul18 u_m2 (
@@ -509,33 +527,18 @@ module mle_pixel_engine
   end
 
   // third stage: rhe(p * 32, amount) is shift(p, 5 - e) for the Fisher
-  // products, rhe(p, 16) for Ty and rhe(p, e + 4) for R
-  logic [5:0]                      m2_amount;
-  logic [5:0]                      m3_amount;
-  logic [5:0]                      m4_amount;
-  logic signed [SHIFT_WIDTH-1:0]   m2_shifted;
-  logic signed [SHIFT_WIDTH-1:0]   m3_shifted;
-  logic signed [SHIFT_WIDTH-1:0]   m4_shifted;
-  logic signed [SHIFT_WIDTH-1:0]   ratio;
+  // products, rhe(p, 16) for Ty and rhe(p, e + 4) for R; the exponents
+  // move on at the end of phase 1
+  logic [5:0] m2_amount;
+  logic [5:0] m3_amount;
+  logic [5:0] m4_amount;
 
-  always_comb begin
-    case (phase)
-      2'd1: begin
-        m2_amount = 6'(exponent_early);
-        m3_amount = 6'(hold_exponent[2]) + 6'd9;
-        m4_amount = 6'(exponent_early);
-      end
-      2'd3: begin
-        m2_amount = 6'd21;
-        m3_amount = 6'(exponent_late);
-        m4_amount = 6'(exponent_late);
-      end
-      default: begin
-        m2_amount = 6'(exponent_late);
-        m3_amount = 6'(exponent_late);
-        m4_amount = 6'(exponent_late);
-      end
-    endcase
+  always_ff @(posedge clk) begin
+    m2_amount <= choose_amount(shift_phase, 6'(exponent_early), 6'(hold_exponent[3]), 6'd21, 6'(exponent_late));
+    m3_amount <= choose_amount(shift_phase, 6'(hold_exponent[2]) + 6'd9, 6'(hold_exponent[3]), 6'(exponent_late),
+                               6'(exponent_late));
+    m4_amount <= choose_amount(shift_phase, 6'(exponent_early), 6'(hold_exponent[3]), 6'(exponent_late),
+                               6'(exponent_late));
   end
 
   mle_round_shift #(
@@ -565,29 +568,24 @@ module mle_pixel_engine
     .result (m4_shifted)
   );
 
-  assign ratio = m3_shifted - 41'sd4096;
+  // Ty is clamped on its way into m0, and R is offset and clamped on its
+  // way into r_hold, so the outputs stay plain registers
+  logic signed [40:0] ratio;
+  logic               ratio_saturated;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
-      m2_out <= 41'(clamp_18(m2_shifted));
-      m2_saturated <= clamps_18(m2_shifted);
-    end else begin
-      m2_out <= m2_shifted;
-      m2_saturated <= 1'b0;
-    end
-    if (phase == 2'd1) begin
-      m3_out <= 41'(clamp_18(ratio));
-      m3_saturated <= clamps_18(ratio);
-    end else begin
-      m3_out <= m3_shifted;
-      m3_saturated <= 1'b0;
-    end
+    m2_out <= m2_shifted;
+    m2_saturated <= m1_phase[3] && clamps_18(m2_shifted);
+    m3_out <= m3_shifted;
     m4_out <= m4_shifted;
   end
 
+  assign ratio = m3_out - 41'sd4096;
+  assign ratio_saturated = clamps_18(ratio);
+
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
-      r_hold <= 18'(m3_out);
+      r_hold <= clamp_18(ratio);
     end
   end
 
@@ -599,16 +597,11 @@ module mle_pixel_engine
   logic signed [29:0] bb_shifted;
   logic signed [29:0] bb_out;
 
-  always_comb begin
-    case (phase)
-      2'd0: b_q = q_s;
-      2'd1: b_q = q_x;
-      2'd2: b_q = q_y;
-      default: b_q = q_n;
-    endcase
+  always_ff @(posedge clk) begin
+    b_q <= choose(shift_phase, q_x, q_y, q_n, q_s);
+    b_exponent <= 5'(choose_amount(shift_phase, 6'(exponent_early), 6'(hold_exponent[3]), 6'(exponent_late),
+                                   6'(exponent_late)));
   end
-
-  assign b_exponent = phase == 2'd1 ? exponent_early : exponent_late;
 
   mle_round_shift #(
     .WIDTH        (35),
@@ -651,7 +644,7 @@ module mle_pixel_engine
       2'd2: begin
         saturation_event[1] = m6_saturated;
         saturation_event[4] = m0_saturated;
-        saturation_event[5] = m1_saturated | m3_saturated;
+        saturation_event[5] = m1_saturated | ratio_saturated;
       end
       default: begin
         saturation_event[3] = m6_saturated;
@@ -661,7 +654,7 @@ module mle_pixel_engine
     endcase
   end
 
-  // addends in sum order
+  // addends in sum order, each strobe a register of its own
   assign addend[0] = SUM_WIDTH'(m5_out);
   assign addend[1] = SUM_WIDTH'(m5_out);
   assign addend[2] = SUM_WIDTH'(m5_out);
@@ -683,8 +676,16 @@ module mle_pixel_engine
   assign addend[18] = SUM_WIDTH'(b_out);
   assign addend[19] = SUM_WIDTH'(m3_out);
 
-  for (genvar k = 0; k < SUMS; k++) begin : g_strobe
-    assign addend_strobe[k] = phase == ADDEND_PHASE[k];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < SUMS; k++) begin
+        addend_strobe[k] <= ADDEND_PHASE[k] == 2'd0;
+      end
+    end else begin
+      for (int k = 0; k < SUMS; k++) begin
+        addend_strobe[k] <= phase_next == ADDEND_PHASE[k];
+      end
+    end
   end
 
   assign addend_valid = stage_valid[STAGES];

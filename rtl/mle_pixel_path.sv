@@ -89,6 +89,7 @@ module mle_pixel_path
       issue_count <= '0;
       draining <= 1'b0;
       drain_count <= '0;
+      sums_valid <= 1'b0;
     end else begin
       if (pass_start) begin
         waiting <= 1'b1;
@@ -111,6 +112,8 @@ module mle_pixel_path
         draining <= drain_count != '0;
         drain_count <= drain_count - 5'd1;
       end
+      // high in the cycle in which drain_count stands at zero
+      sums_valid <= draining && drain_count == 5'd1 && !issue_last;
     end
   end
 
@@ -129,7 +132,6 @@ module mle_pixel_path
     end
   end
 
-  assign sums_valid = draining && drain_count == '0;
 
   // pixel buffer, written word by word and read one pixel a cycle
   logic [31:0] pixel_store [PIXELS];

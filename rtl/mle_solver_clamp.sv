@@ -14,27 +14,47 @@ module mle_solver_clamp (
   localparam logic [1:0] MODE_BOUND = 2'd1;
 
   logic        infinite_or_nan;
+  logic        use_fallback;
   logic [31:0] kept;
+  logic        value_below;
+  logic        value_above;
+  logic        fallback_below;
+  logic        fallback_above;
   logic        below;
   logic        above;
   logic        crossed;
+  logic        kept_high;
   logic [31:0] clamped;
 
   // a value that is not finite gives way to the fallback first
   assign infinite_or_nan = value[30:23] == 8'hFF;
-  assign kept = (infinite_or_nan && mode != 2'd2) ? fallback : value;
+  assign use_fallback = infinite_or_nan && mode != 2'd2;
+  assign kept = use_fallback ? fallback : value;
 
-  // min(max(kept, low), high), with all three comparisons side by side
-  mle_fp_compare u_below (
+  // min(max(kept, low), high); the value and the fallback are compared side
+  // by side, so that the choice between them comes after the comparisons
+  mle_fp_compare u_value_below (
     .a       (low),
-    .b       (kept),
-    .greater (below)
+    .b       (value),
+    .greater (value_below)
   );
 
-  mle_fp_compare u_above (
-    .a       (kept),
+  mle_fp_compare u_value_above (
+    .a       (value),
     .b       (high),
-    .greater (above)
+    .greater (value_above)
+  );
+
+  mle_fp_compare u_fallback_below (
+    .a       (low),
+    .b       (fallback),
+    .greater (fallback_below)
+  );
+
+  mle_fp_compare u_fallback_above (
+    .a       (fallback),
+    .b       (high),
+    .greater (fallback_above)
   );
 
   mle_fp_compare u_crossed (
@@ -42,6 +62,10 @@ module mle_solver_clamp (
     .b       (high),
     .greater (crossed)
   );
+
+  assign below = use_fallback ? fallback_below : value_below;
+  assign above = use_fallback ? fallback_above : value_above;
+  assign kept_high = use_fallback ? fallback == high : value == high;
 
   always_comb begin
     if (below) begin
@@ -53,10 +77,13 @@ module mle_solver_clamp (
     end
   end
 
+  // A strict comparison never holds between equal words, so the result
+  // differs from kept whenever kept is below or above, except where the
+  // bounds cross and kept is high itself.
   always_ff @(posedge clk) begin
     result <= clamped;
     non_finite <= infinite_or_nan && (mode == MODE_LIMIT || mode == MODE_BOUND);
-    changed <= (clamped != kept) && (mode == MODE_BOUND);
+    changed <= (below ? (!crossed || !kept_high) : above) && (mode == MODE_BOUND);
   end
 
 endmodule
