@@ -76,6 +76,23 @@ package mle_tb_pkg;
     32'h40400000   // hi_s 3.0
   };
 
+  localparam string SETTING_NAMES [SETTINGS] = '{
+    "sigma0", "limit_x", "limit_y", "limit_lnN", "limit_b", "limit_s",
+    "lo_x", "lo_y", "lo_N", "lo_b", "lo_s", "hi_x", "hi_y", "hi_N", "hi_b", "hi_s"
+  };
+
+  // settings indices and parameter count
+  localparam int SIGMA0 = 0;
+  localparam int LIMIT = 1;
+  localparam int LO = 6;
+  localparam int HI = 11;
+  localparam int PARAMETERS = 5;
+  localparam int PARAM_X = 0;
+  localparam int PARAM_Y = 1;
+  localparam int PARAM_N = 2;
+  localparam int PARAM_B = 3;
+  localparam int PARAM_S = 4;
+
   // window link and result port
   localparam int BEATS = 26;
   localparam int WORDS = 6;
@@ -88,12 +105,15 @@ package mle_tb_pkg;
   localparam int SHORT = 1;
   localparam int DEGENERATE = 2;
   localparam int APPLIED = 3;
-  localparam int CASES = 4;
+  localparam int CREEP = 4;
+  localparam int MADE = 5;
+  localparam int CASES = 6;
   localparam int CASE_WINDOWS = 64;
-  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied"};
+  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "made"};
 
   typedef struct {
     logic [WORDS-1:0][63:0] words;
+    logic [WORDS-1:0][63:0] mask;
     int case_id;
     int window;
     longint last_beat;
@@ -145,6 +165,50 @@ package mle_tb_pkg;
     if (node == FEEDER) return "feeder";
     if (node == COLLECTOR) return "collector";
     return $sformatf("tile %0d", node - 1);
+  endfunction
+
+  // solver rounding, to nearest even with results below 2^-126 flushed to zero of their sign
+  function automatic logic [31:0] fp32_round(real value);
+    logic [63:0] bits = $realtobits(value);
+    logic [52:0] mantissa = {1'b1, bits[51:0]};
+    logic [24:0] kept = 25'(mantissa >> 29);
+    logic [28:0] rest = mantissa[28:0];
+    int exponent = int'(bits[62:52]) - 1023;
+    if (bits[62:52] == 11'd0) return {bits[63], 31'd0};
+    if (rest > 29'h1000_0000 || (rest == 29'h1000_0000 && kept[0])) kept++;
+    if (kept[24]) begin
+      kept = kept >> 1;
+      exponent++;
+    end
+    if (exponent > 127) return {bits[63], 8'hFF, 23'd0};
+    if (exponent < -126) return {bits[63], 31'd0};
+    return {bits[63], 8'(exponent + 127), kept[22:0]};
+  endfunction
+
+  // denormal inputs count as zero
+  function automatic real fp32_value(logic [31:0] value);
+    if (value[30:23] == 8'd0) return value[31] ? -0.0 : 0.0;
+    return $bitstoreal({value[31], 11'(int'(value[30:23]) - 127 + 1023), value[22:0], 29'd0});
+  endfunction
+
+  // a product of two FP32 values is exact in double precision, and a reciprocal rounded first to double and then
+  // to FP32 equals the correctly rounded one, because 53 bits are more than twice 24 plus two
+  function automatic logic [31:0] fp32_mul(logic [31:0] a, logic [31:0] b);
+    return fp32_round(fp32_value(a) * fp32_value(b));
+  endfunction
+
+  function automatic logic [31:0] fp32_recip(logic [31:0] a);
+    return fp32_round(1.0 / fp32_value(a));
+  endfunction
+
+  function automatic logic [31:0] fp32_from_int(longint value, int scale);
+    return fp32_round(real'(value) * (2.0 ** scale));
+  endfunction
+
+  function automatic logic [31:0] fp32_clamp(logic [31:0] value, logic [31:0] lo, logic [31:0] hi);
+    if (fp32_value(value) < fp32_value(lo)) value = lo;
+    if (fp32_value(value) > fp32_value(hi)) value = hi;
+    return value;
   endfunction
 
   // xorshift generator, so that every simulator draws the same sequence
@@ -222,6 +286,10 @@ package mle_tb_pkg;
 
     static beat_t link_queue [$];
     static fit_t arrivals [$];
+    static bit parameters_forced = 1'b0;
+    static bit parameters_at_start = 1'b0;
+    static logic [PARAMETERS-1:0][31:0] forced_parameters;
+    static logic [31:0] start_settings [SETTINGS];
     static longint header_log [$];
     static int windows_since_reset = 0;
 
@@ -254,6 +322,7 @@ package mle_tb_pkg;
     static logic [63:0] result_memory [CASES * CASE_WINDOWS * WORDS];
     static logic [31:0] applied_settings [SETTINGS];
     static logic [31:0] refused_settings [SETTINGS];
+    static logic [31:0] creep_settings [SETTINGS];
     static logic [31:0] default_settings [SETTINGS];
     static int case_windows [CASES];
 
@@ -273,7 +342,7 @@ package mle_tb_pkg;
 
     // vector files
     static task load_cases();
-      for (int c = 0; c < CASES; c++) begin
+      for (int c = 0; c < MADE; c++) begin
         int base = c * CASE_WINDOWS;
 
         // short files leave the markers behind, which two-state simulators would otherwise read as zero
@@ -311,12 +380,15 @@ package mle_tb_pkg;
 
       foreach (applied_settings[i]) applied_settings[i] = MISSING_WORD[31:0];
       foreach (refused_settings[i]) refused_settings[i] = MISSING_WORD[31:0];
+      foreach (creep_settings[i]) creep_settings[i] = MISSING_WORD[31:0];
       $readmemh("tests/cases/applied.cfg.hex", applied_settings);
       $readmemh("tests/cases/refused.cfg.hex", refused_settings);
+      $readmemh("tests/cases/creep.cfg.hex", creep_settings);
       for (int i = 0; i < SETTINGS; i++) begin
         default_settings[i] = DEFAULT_SETTINGS[i];
-        if ($isunknown(applied_settings[i]) || $isunknown(refused_settings[i])
-            || applied_settings[i] == MISSING_WORD[31:0] || refused_settings[i] == MISSING_WORD[31:0]) begin
+        if ($isunknown(applied_settings[i]) || $isunknown(refused_settings[i]) || $isunknown(creep_settings[i])
+            || applied_settings[i] == MISSING_WORD[31:0] || refused_settings[i] == MISSING_WORD[31:0]
+            || creep_settings[i] == MISSING_WORD[31:0]) begin
           fail("settings files are incomplete");
           return;
         end
@@ -330,10 +402,67 @@ package mle_tb_pkg;
     static function fit_t case_fit(int case_id, int window);
       fit_t fit;
       for (int i = 0; i < WORDS; i++) fit.words[i] = result_memory[(case_id * CASE_WINDOWS + window) * WORDS + i];
+      fit.mask = '1;
       fit.case_id = case_id;
       fit.window = window;
       fit.last_beat = -1;
       return fit;
+    endfunction
+
+    // parameters known exactly, while the flags and bounds are not
+    static function fit_t pin_parameters(fit_t fit, logic [PARAMETERS-1:0][31:0] parameters);
+      logic [64:0] header = case_beat(fit.case_id, fit.window, 0);
+      fit.words[0] = header[63:0];
+      fit.mask[0] = {60'hFFF_FFFF_FFFF_FFFF, 4'h0};
+      for (int p = 0; p < PARAMETERS; p++) begin
+        fit.words[p + 1] = {parameters[p], 32'h0};
+        fit.mask[p + 1] = {32'hFFFF_FFFF, 32'h0};
+      end
+      return fit;
+    endfunction
+
+    // the start estimate, clamped to the bounds of start_settings
+    static function logic [PARAMETERS-1:0][31:0] start_parameters(int case_id, int window);
+      logic [PARAMETERS-1:0][31:0] theta;
+      logic [15:0] signal [49];
+      longint sum = 0;
+      longint sum_x = 0;
+      longint sum_y = 0;
+      longint border_min = 32'hFFFF;
+      longint s0;
+
+      for (int b = 1; b < BEATS; b++) begin
+        logic [64:0] beat = case_beat(case_id, window, b);
+        for (int half = 0; half < 2; half++) begin
+          if (2 * (b - 1) + half < 49) signal[2 * (b - 1) + half] = beat[32 * half +: 16];
+        end
+      end
+      for (int i = 0; i < 49; i++) begin
+        int r = i / 7;
+        int c = i % 7;
+        sum += signal[i];
+        sum_x += (2 * c + 1) * signal[i];
+        sum_y += (2 * r + 1) * signal[i];
+        if ((r == 0 || r == 6 || c == 0 || c == 6) && signal[i] < border_min) border_min = signal[i];
+      end
+      s0 = sum - 49 * border_min;
+      sum_x -= 343 * border_min;
+      sum_y -= 343 * border_min;
+
+      if (s0 > 0) begin
+        logic [31:0] h = fp32_recip(fp32_from_int(s0, 0));
+        theta[PARAM_X] = fp32_mul(fp32_mul(fp32_from_int(sum_x, 0), h), 32'h3F00_0000);
+        theta[PARAM_Y] = fp32_mul(fp32_mul(fp32_from_int(sum_y, 0), h), 32'h3F00_0000);
+        theta[PARAM_N] = fp32_from_int(s0, -4);
+      end else begin
+        theta[PARAM_X] = 32'h4060_0000;
+        theta[PARAM_Y] = 32'h4060_0000;
+        theta[PARAM_N] = 32'h0;
+      end
+      theta[PARAM_B] = fp32_from_int(border_min, -4);
+      theta[PARAM_S] = start_settings[SIGMA0];
+      for (int p = 0; p < PARAMETERS; p++) theta[p] = fp32_clamp(theta[p], start_settings[LO + p], start_settings[HI + p]);
+      return theta;
     endfunction
 
     static function string fit_name(fit_t fit);
@@ -395,9 +524,10 @@ package mle_tb_pkg;
     endfunction
 
     static function void compare_word(int word, logic [63:0] res_data);
-      if (res_data !== current_fit.words[word]) begin
-        fail($sformatf("%s word %0d: expected %016h, got %016h", fit_name(current_fit), word,
-                       current_fit.words[word], res_data));
+      logic [63:0] mask = current_fit.mask[word];
+      if ((res_data & mask) !== (current_fit.words[word] & mask)) begin
+        fail($sformatf("%s word %0d: expected %016h (mask %016h), got %016h", fit_name(current_fit), word,
+                       current_fit.words[word], mask, res_data));
       end
     endfunction
 
@@ -457,6 +587,8 @@ package mle_tb_pkg;
           if (beat.valid && beat.last) begin
             fit_t fit;
             fit = case_fit(beat.case_id, beat.window);
+            if (parameters_forced) fit = pin_parameters(fit, forced_parameters);
+            else if (parameters_at_start) fit = pin_parameters(fit, start_parameters(beat.case_id, beat.window));
             fit.last_beat = cycle;
             expected_fits.push_back(fit);
             arrivals.push_back(fit);
@@ -740,12 +872,13 @@ package mle_tb_pkg;
     endtask
 
     // every tile ends its handshake with done or refused as expected, and busy clear
-    static task wait_apply_result(logic refused, int limit = 400);
+    static task wait_apply_result(logic refused, int limit = 400, string what = "");
       logic [31:0] status;
       for (int t = 0; t < TILES; t++) begin
         wait_not_busy(tile_node(t), status, limit);
         if (status[TILE_DONE] !== !refused || status[TILE_REFUSED] !== refused) begin
-          fail($sformatf("tile %0d status %08h after apply, expected %s", t, status, refused ? "refused" : "done"));
+          fail($sformatf("tile %0d status %08h after apply%s, expected %s", t, status, what == "" ? "" : {" of ", what},
+                         refused ? "refused" : "done"));
         end
       end
     endtask
@@ -1165,6 +1298,200 @@ package mle_tb_pkg;
       check_defaults_flag(1'b0, "after a refused apply");
     endtask
 
+    // a variant of the creep set, applied on an idle block, after which its changes are undone in the ring registers
+    static task apply_variant(logic [31:0] values [SETTINGS], logic refused);
+      int tag;
+      int changed [$];
+      string what = "";
+
+      for (int i = 0; i < SETTINGS; i++) begin
+        if (values[i] !== creep_settings[i]) begin
+          changed.push_back(i);
+          what = {what, what == "" ? "" : ", ", $sformatf("%s %08h", SETTING_NAMES[i], values[i])};
+        end
+      end
+      foreach (changed[k]) begin
+        for (int t = 0; t < TILES; t++) begin
+          ring_post(make_flit(tile_node(t), 1'b1, TILE_SETTINGS + 6'(changed[k]), values[changed[k]]), tag);
+        end
+      end
+      post_apply_all(tag);
+      ring_wait(tag);
+      wait_apply_result(refused, 400, what);
+
+      foreach (changed[k]) begin
+        for (int t = 0; t < TILES; t++) begin
+          ring_post(make_flit(tile_node(t), 1'b1, TILE_SETTINGS + 6'(changed[k]), creep_settings[changed[k]]), tag);
+        end
+      end
+      ring_wait(tag);
+    endtask
+
+    // bench-made windows, whose start sums go negative or fill their width
+    static function void made_window(int window, logic [15:0] signal [49]);
+      int base = (MADE * CASE_WINDOWS + window) * BEATS;
+      logic [31:0] pixels [50];
+      for (int i = 0; i < 49; i++) pixels[i] = {rng.next()[15:0], signal[i]};
+      pixels[49] = '0;
+      beat_memory[base] = {1'b1, 24'hAD0000 + 24'(window), 12'(window), 12'(rng.below(4096)), 12'(rng.below(4096)),
+                           4'h0};
+      for (int b = 1; b < BEATS; b++) beat_memory[base + b] = {1'b0, pixels[2 * b - 1], pixels[2 * b - 2]};
+      case_windows[MADE] = window + 1;
+    endfunction
+
+    static function void make_windows();
+      logic [15:0] signal [49];
+
+      // a bright border pixel above darker rows gives a negative row sum, and its transpose a negative column sum
+      foreach (signal[i]) signal[i] = 16'd1000;
+      signal[0 * 7 + 3] = 16'd6000;
+      signal[4 * 7 + 3] = 16'd600;
+      signal[5 * 7 + 3] = 16'd600;
+      made_window(0, signal);
+      foreach (signal[i]) signal[i] = 16'd1000;
+      signal[3 * 7 + 0] = 16'd6000;
+      signal[3 * 7 + 4] = 16'd600;
+      signal[3 * 7 + 5] = 16'd600;
+      made_window(1, signal);
+      foreach (signal[i]) signal[i] = 16'd1000;
+      signal[0] = 16'd9000;
+      signal[4 * 7 + 4] = 16'd400;
+      signal[4 * 7 + 5] = 16'd400;
+      signal[5 * 7 + 4] = 16'd400;
+      signal[5 * 7 + 5] = 16'd400;
+      made_window(2, signal);
+
+      // full scale with a dark corner, a dark interior and a flat window
+      foreach (signal[i]) signal[i] = 16'hFFFF;
+      signal[48] = 16'd0;
+      made_window(3, signal);
+      foreach (signal[i]) signal[i] = i / 7 % 6 == 0 || i % 7 % 6 == 0 ? 16'd500 : 16'd100;
+      made_window(4, signal);
+      foreach (signal[i]) signal[i] = 16'd777;
+      made_window(5, signal);
+
+      // random signals of several widths
+      for (int w = 6; w < 12; w++) begin
+        logic [15:0] mask = w < 9 ? 16'hFFFF : w == 9 ? 16'h0FFF : w == 10 ? 16'h00FF : 16'h3FFF;
+        foreach (signal[i]) signal[i] = rng.next()[15:0] & mask;
+        made_window(w, signal);
+      end
+    endfunction
+
+    static task refuse_one(int index, logic [31:0] value);
+      logic [31:0] values [SETTINGS];
+      values = creep_settings;
+      values[index] = value;
+      apply_variant(values, 1'b1);
+    endtask
+
+    static task run_creep();
+      int windows = case_windows[CREEP];
+      int fits [TILES];
+      logic [31:0] values [SETTINGS];
+
+      // every step clamped, so the start estimate shows in the results
+      host_apply(creep_settings, 1'b0, 400);
+      check_defaults_flag(1'b0, "after the creep set");
+      for (int t = 0; t < TILES; t++) check_settings(t, creep_settings, "creep set");
+      queue_case(CREEP, 0, windows, 10);
+      wait_results(FIT_TIMEOUT * 2);
+
+      // sets on the edge of the rules, the first because a denormal counts as zero of its sign
+      values = creep_settings;
+      values[LIMIT + PARAM_S] = 32'h807F_FFFF;
+      apply_variant(values, 1'b0);
+
+      values = creep_settings;
+      values[HI + PARAM_B] = 32'h8000_0000;
+      apply_variant(values, 1'b0);
+
+      values = creep_settings;
+      values[LO + PARAM_S] = 32'h3E99_999A;
+      values[SIGMA0] = 32'h3E99_999A;
+      apply_variant(values, 1'b0);
+
+      values = creep_settings;
+      values[SIGMA0] = creep_settings[HI + PARAM_S];
+      apply_variant(values, 1'b0);
+
+      // limits of -0.0 hold every parameter at its start estimate, here inside the widest x and y bounds
+      values = creep_settings;
+      for (int p = 0; p < PARAMETERS; p++) values[LIMIT + p] = 32'h8000_0000;
+      values[LO + PARAM_X] = 32'hC100_0000;
+      values[LO + PARAM_Y] = 32'hC100_0000;
+      values[HI + PARAM_X] = 32'h40FF_FFFF;
+      values[HI + PARAM_Y] = 32'h40FF_FFFF;
+      apply_variant(values, 1'b0);
+      start_settings = values;
+      make_windows();
+      parameters_at_start = 1'b1;
+      queue_case(CREEP, 0, windows);
+      queue_case(MADE, 0, case_windows[MADE]);
+      wait_results(FIT_TIMEOUT * 3);
+      parameters_at_start = 1'b0;
+
+      // every lo equal to its hi pins the parameters of a fit
+      forced_parameters[PARAM_X] = 32'h4050_0000;
+      forced_parameters[PARAM_Y] = 32'hBF00_0000;
+      forced_parameters[PARAM_N] = 32'h447A_0000;
+      forced_parameters[PARAM_B] = 32'h4120_0000;
+      forced_parameters[PARAM_S] = creep_settings[SIGMA0];
+      values = creep_settings;
+      for (int p = 0; p < PARAMETERS; p++) begin
+        values[LO + p] = forced_parameters[p];
+        values[HI + p] = forced_parameters[p];
+      end
+      apply_variant(values, 1'b0);
+      parameters_forced = 1'b1;
+      queue_case(CREEP, 0, TILES, 10);
+      wait_results(FIT_TIMEOUT * 2);
+      parameters_forced = 1'b0;
+
+      // one refused set for each rule, from the creep set in force
+      host_apply(creep_settings, 1'b0, 400);
+
+      // lo above hi, by one unit in the last place where the sign allows
+      refuse_one(LO + PARAM_X, 32'h40F0_0001);
+      refuse_one(HI + PARAM_Y, 32'hBF00_0001);
+      refuse_one(LO + PARAM_N, 32'h4980_0001);
+      refuse_one(HI + PARAM_B, 32'h8080_0000);
+
+      // lo_s below 0.3 and sigma0 outside its bounds
+      refuse_one(LO + PARAM_S, 32'h3E99_9999);
+      refuse_one(SIGMA0, 32'h3EFF_FFFF);
+      refuse_one(SIGMA0, 32'h4040_0001);
+
+      // x and y bounds outside [-8, 8)
+      refuse_one(HI + PARAM_X, 32'h4100_0000);
+      refuse_one(LO + PARAM_X, 32'hC100_0001);
+      refuse_one(HI + PARAM_Y, 32'h447A_0000);
+      refuse_one(LO + PARAM_Y, 32'hC974_2400);
+
+      // infinities and NaNs where no other rule applies
+      refuse_one(LIMIT + PARAM_Y, 32'h7FC0_0000);
+      refuse_one(LIMIT + PARAM_S, 32'h7F80_0001);
+      refuse_one(LIMIT + PARAM_B, 32'h7F80_0000);
+      refuse_one(HI + PARAM_N, 32'h7F80_0000);
+      refuse_one(LO + PARAM_B, 32'hFF80_0000);
+      refuse_one(HI + PARAM_S, 32'h7F80_0000);
+
+      // negative limits last, because a copied limit_x of -0.01 would move every x
+      refuse_one(LIMIT + PARAM_Y, 32'hBF80_0000);
+      refuse_one(LIMIT + PARAM_N, 32'h8080_0000);
+      refuse_one(LIMIT + PARAM_B, 32'hC280_0000);
+      refuse_one(LIMIT + PARAM_S, 32'hFF7F_FFFF);
+      refuse_one(LIMIT + PARAM_X, 32'hBC23_D70A);
+
+      // the creep set is still in force
+      queue_case(CREEP, 0, windows, 10);
+      wait_results(FIT_TIMEOUT * 2);
+      check_defaults_flag(1'b0, "after the refused sets");
+      foreach (fits[t]) fits[t] = 0;
+      foreach (arrivals[i]) fits[i % TILES]++;
+      for (int t = 0; t < TILES; t++) ring_check(tile_node(t), TILE_FITS_DONE, 32'(fits[t]), "fits_done");
+    endtask
+
     // four windows, one a tile, each from the case of the set in force on its tile
     static task fit_per_tile(logic [TILES-1:0] applied, int first);
       int next_tile;
@@ -1501,6 +1828,7 @@ package mle_tb_pkg;
         "ring": run_ring();
         "link_errors": run_link_errors();
         "apply": run_apply();
+        "creep": run_creep();
         "apply_reset": run_apply_reset();
         "compute_reset": run_compute_reset();
         "ring_reset": run_ring_reset();
