@@ -1,0 +1,61 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+rtl_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(1))
+TILE_RTL := $(call rtl_files,designs/mle_tile.json)
+TOP_RTL := $(call rtl_files,designs/mle_top.json)
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: synth lint bench equiv equiv-tile equiv-top signoff ci
+
+# synthesis
+synth: $(TILE_NETLIST) $(TOP_NETLIST)
+
+# lint
+lint:
+	$(LINT) --top mle_top $(TOP_RTL)
+
+# testbench
+bench:
+	if [ -f tests/run_bench.sh ]; then \
+	  bash tests/run_bench.sh; \
+	else \
+	  signoff run signoff/mle_top.toml --only design,bench --out build/signoff_bench; \
+	fi
+
+# equivalence of each level's last netlist to its RTL: that of the latest layout stage, else synthesis
+last_stage = $(lastword $(sort $(filter-out %-failed.odb,$(notdir $(wildcard $(call flow_results,$(1))/[2-6]_*.odb)))))
+
+equiv: equiv-tile equiv-top
+
+define equiv_level
+	netlist=$(SYNTH_DIR)/mle_$(1)/mle_$(1).v; \
+	stage=$(call last_stage,$(1)); \
+	if [ -n "$$stage" ]; then \
+	  $(call flow_make,$(1)) $$stage.v; \
+	  netlist=$(call flow_results,$(1))/$$stage.v; \
+	fi; \
+	$(EQUIV) mle_$(1) $$netlist $(SYNTH_DIR)/mle_$(1)/stages $(2)
+endef
+
+equiv-tile: $(TILE_NETLIST)
+	$(call equiv_level,tile,$(TILE_RTL))
+
+equiv-top: $(TOP_NETLIST)
+	$(call equiv_level,top,$(TOP_RTL))
+
+# sign-off of both levels from a clean checkout, the tile first since the top takes its views
+SIGNOFF_LAYOUTS = $(foreach level,tile top,$(call flow_results,$(level))/6_final.gds $(call flow_results,$(level))/6_final.def)
+
+signoff: $(SIGNOFF_LAYOUTS) $(TILE_VIEWS)/mle_tile.gds
+	status=0; \
+	signoff run signoff/mle_tile.toml || status=1; \
+	signoff run signoff/mle_top.toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+# continuous integration
+ci:
+	bash .ci/steps
