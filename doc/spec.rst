@@ -475,3 +475,70 @@ skew between neighbouring tiles is budgeted at 0.15 ns. The skew over all
 compute flops, tiles included, must stay at or under 0.6 ns. The formatter
 downstream stamps fits by frame on a fixed delay and has no reorder buffer,
 so no hop may take two cycles.
+
+Size
+----
+
+The first synthesis decides the sizes. A tile synthesizes to 130,971 cells
+with 16,890 registers and 1.89 mm2 of cells before scan, and the top to
+9,905 cells with 3,231 registers besides its sixteen SRAMs. The block
+therefore holds about 534,000 cells, against the 138,000 first estimated.
+The difference lies in the registers: each tile keeps three slots' edge
+tables (2,268 bits), the pixel buffer (1,568 bits), the settings in three
+copies (1,536 bits), the solver's register files and the multiplier
+pipelines, where the first estimate assumed about 4,500 registers a tile.
+``ENGINES`` stays at 2, because one engine would halve the throughput.
+
+Floorplan
+---------
+
+The tile's outline follows from its cells. Scan flops add 14.5 um2 to each of
+16,890 registers, the clock tree and repair add about 7%, and 68%
+utilization then asks for a core of 3.36 mm2, 1,516.32 um wide and 2,215.08
+um tall (586 rows), in a die of 1,522.08 x 2,222.64 um. The bus pins stand on
+Metal3 on the west and east edges, each east pin at the height of its west
+pin, so every bus crosses a tile and a channel as straight wires. The clock,
+reset and test pins stand on the north edge. The bus registers sit right
+behind the west pins. Signals route on Metal2 to Metal4.
+
+The top is a west-to-east row. The west region holds the sixteen SRAMs in two
+columns of four facing pairs, the upper macro R0 and the lower MX so that
+both pin edges face the channel between them, with each pair row one bank
+and its read registers and write path in that channel. A logic column toward
+``u_tile_0`` holds the ingress, the dispatcher and the window-bus register.
+The four tiles follow in a row with channels of 14.88 um, then the east
+region of 90.24 um with the collector. A north corridor of 41.58 um runs the
+full length above the tiles and carries the clock trunk and the reset and
+test fan-out to the tiles' north pins. The die is 7,338.24 x 2,271.78 um,
+3.23 times as long as tall.
+
+The top's utilization counts its cells and SRAMs over the west and east
+regions, because the corridor and the channels carry only wiring and the
+clock trunk. With the tile's height the west region is 2,272 um tall while
+the SRAM stack needs about 1,300 um, so the regions are about 40% full
+against the 62% target. Holding 62% would need a die of about 5.7:1, which
+breaks the row's 3:1 aspect, and the miss is listed as open.
+
+Clocks
+------
+
+Each tile builds its own tree, with clusters of at most eight sinks because
+of the library's fanout limit. The top's trunk runs along the corridor to the
+middle of the tile row and branches with equal length to the four tiles'
+clock pins, the feeder and the collector, with trim buffers so that the
+registers of the feeder, the tiles and the collector are clocked within a few
+tens of picoseconds of each other. The SRAMs take their clock from the
+feeder's branch ahead of the registers, about 1 ns early at the slow corner,
+which covers their input hold and gives the read path time. Every SRAM input
+comes from a register beside its macro.
+
+Power grid
+----------
+
+The tile's grid is Metal1 rails, Metal4 straps 2.0 um wide at a 40.32 um
+pitch and Metal5 straps 4.0 um wide at a 30.24 um pitch, and the Metal5
+straps are the tile's supply pins. The top adds TopMetal1 (vertical) and
+TopMetal2 (horizontal) straps 2.2 um wide at a 75.6 um pitch. TopMetal1
+lands on the tiles' Metal5 pins, and on Metal5 macro grids that cross the
+SRAMs' upright Metal4 supply pins. The static IR-drop limit of 3% per rail
+is split 2% in the tile and 1% in the top, because the drops add.

@@ -94,3 +94,8 @@ reason = "snapshots, loaded before the acknowledge rises and taken when the sync
 what = "constant_output"
 names = ["wb_out_sel[3]"]
 reason = "the window-bus select is shifted down one place through the tile, and the top bit is the zero shifted in"
+
+# The kit's extra rules run on one core and took 35 minutes on the tile, where
+# they passed; every run checks the main rules, as a release does.
+[decks]
+extra_rules = false

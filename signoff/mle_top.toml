@@ -98,3 +98,8 @@ reason = "levels between the ring registers and the dispatcher, each through a t
 scheme = "qualified"
 from = ["u_feeder_regs.snap_*", "u_collector_regs.snap_*"]
 reason = "snapshots of the link and result counters, loaded before the acknowledge rises and taken when the synchronized acknowledge rises"
+
+# The kit's extra rules run on one core and took 35 minutes on the tile, where
+# they passed; every run checks the main rules, as a release does.
+[decks]
+extra_rules = false
