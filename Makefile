@@ -5,6 +5,19 @@ rtl_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv
 TILE_RTL := $(call rtl_files,designs/mle_tile.json)
 TOP_RTL := $(call rtl_files,designs/mle_top.json)
 
+# A stamp holds a hash of its inputs and changes its date only when their
+# content does, so that a fresh checkout beside a kept build rebuilds only what
+# its changes reach.
+STAMPS = build/stamps
+stamp = $(STAMPS)/$(1).sha256
+define content_stamp
+$(call stamp,$(1)): FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo $(2); cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+
 include tools/tools.mk
 include flow/flow.mk
 
