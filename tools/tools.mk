@@ -19,14 +19,17 @@ SYNTH_DIR = build/synth
 TILE_NETLIST = $(SYNTH_DIR)/mle_tile/mle_tile.v
 TOP_NETLIST = $(SYNTH_DIR)/mle_top/mle_top.v
 
-$(TILE_NETLIST): tools/synth_tile.tcl constraints/mle_tile_func.sdc $(TILE_RTL)
+$(eval $(call content_stamp,synth_tile,tools/synth_tile.tcl constraints/mle_tile_func.sdc $(TILE_RTL)))
+$(eval $(call content_stamp,synth_top,tools/synth_top.tcl constraints/mle_top_func.sdc $(TOP_RTL)))
+
+$(TILE_NETLIST): $(call stamp,synth_tile)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(GATESYN) --run-record $(@D)/run.json tools/synth_tile.tcl $(@D) $(TILE_RTL) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 40 $(@D)/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-040\]|cells|registers|area|worst slack)' $(@D)/synth.log
 
-$(TOP_NETLIST): tools/synth_top.tcl constraints/mle_top_func.sdc $(TOP_RTL)
+$(TOP_NETLIST): $(call stamp,synth_top)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(GATESYN) --run-record $(@D)/run.json tools/synth_top.tcl $(@D) $(TOP_RTL) > $(@D)/synth.log 2>&1 \
