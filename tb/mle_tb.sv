@@ -81,6 +81,7 @@ module mle_tb;
   always @(bench::drive_resets) begin
     rst_n = bench::rst_level;
     ring_rst_n = bench::ring_rst_level;
+    test_mode = bench::test_mode_level;
   end
 
   // outputs are sampled on the rising edge and inputs driven on the falling one

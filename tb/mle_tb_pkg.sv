@@ -260,6 +260,7 @@ package mle_tb_pkg;
     static event drive_resets;
     static logic rst_level = 1'b0;
     static logic ring_rst_level = 1'b0;
+    static logic test_mode_level = 1'b0;
     static random_source rng;
     static int errors = 0;
 
@@ -965,6 +966,92 @@ package mle_tb_pkg;
       repeat (count) @(ring_rise);
     endtask
 
+    // test_mode bypasses the reset synchronizers, so it changes only while rst_n is asserted
+    static task set_test_mode(logic value);
+      if (!compute_in_reset) fail("test_mode changed outside the compute reset");
+      @(clock_fall);
+      test_mode_level = value;
+      -> drive_resets;
+    endtask
+
+    // cycles from the release of rst_n to the first credit
+    static task credit_wait(output longint cycles);
+      compute_reset_pulse(20);
+      while (burst_state != 2) @(clock_rise);
+      cycles = burst_start > release_cycle ? burst_start - release_cycle : -1;
+    endtask
+
+    // ring cycles lost after the release of ring_rst_n, from a read in every ring cycle
+    static task ring_release_loss(output int lost);
+      int tags [$];
+      int tag;
+      ring_reset_assert();
+      wait_ring_cycles(2);
+      ring_reset_release();
+      for (int i = 0; i < 8; i++) begin
+        ring_post(make_flit(tile_node(i % TILES), 1'b0, TILE_SETTINGS + 6'(i), '0), tag, i < RELEASE_LOSS_LIMIT);
+        tags.push_back(tag);
+      end
+      ring_wait(tags[tags.size() - 1]);
+      lost = tags.size();
+      for (int i = tags.size() - 1; i >= 0; i--) begin
+        if (ring_reply.exists(tags[i])) lost = i;
+      end
+      for (int i = lost; i < tags.size(); i++) begin
+        if (ring_reply[tags[i]] !== DEFAULT_SETTINGS[i]) begin
+          fail($sformatf("setting %0d reads %08h after ring reset, expected %08h", i, ring_reply[tags[i]],
+                         DEFAULT_SETTINGS[i]));
+        end
+      end
+    endtask
+
+    // ring cycles after which a clk edge returns to the same place in the ring period
+    static task common_ring_cycles(output int ring_cycles, output int clocks);
+      realtime start;
+      real period;
+      ring_cycles = 0;
+      clocks = 0;
+      @(clock_rise);
+      start = $realtime;
+      @(clock_rise);
+      period = ($realtime - start) / 1ps;
+      for (int m = 1; m <= 1000 && ring_cycles == 0; m++) begin
+        real ratio = m * (RING_PERIOD / 1ps) / period;
+        if (ratio - $floor(ratio + 0.5) < 1.0e-6 && $floor(ratio + 0.5) - ratio < 1.0e-6) begin
+          ring_cycles = m;
+          clocks = int'($floor(ratio + 0.5));
+        end
+      end
+      if (ring_cycles == 0) fail("clk and ring_clk never return to the same phase within 1000 ring cycles");
+    endtask
+
+    // rst_n released a number of clk falls after a given ring edge, with a refresh of tile 0 waiting, and the ring
+    // cycle after that edge at which tile 0 first reads not busy
+    static task refresh_across_release(longint anchor, int falls, output longint end_cycle);
+      int tag;
+      int tags [$];
+      end_cycle = -1;
+      ring_post(make_flit(tile_node(0), 1'b1, COMMAND, COMMAND_REFRESH), tag);
+      ring_wait(tag);
+      if (ring_cycle >= anchor) begin
+        fail($sformatf("refresh of tile 0 posted after ring cycle %0d", anchor));
+        return;
+      end
+      while (ring_cycle < anchor) @(ring_rise);
+      repeat (falls) @(clock_fall);
+      compute_reset_release();
+      for (int i = 0; i < 24; i++) begin
+        ring_post(make_flit(tile_node(0), 1'b0, TILE_STATUS, '0), tag);
+        tags.push_back(tag);
+      end
+      ring_wait(tag);
+      if (ring_reply[tags[0]][TILE_BUSY] !== 1'b1) fail($sformatf("tile 0 status %08h as rst_n rises", ring_reply[tags[0]]));
+      foreach (tags[i]) begin
+        if (end_cycle < 0 && ring_reply[tags[i]][TILE_BUSY] === 1'b0) end_cycle = ring_sent_cycle[tags[i]] - anchor;
+      end
+      if (end_cycle < 0) fail("tile 0 stays busy after the release of rst_n");
+    endtask
+
     static task start_up(int sender_delay = 0);
       rst_level = 1'b0;
       ring_rst_level = 1'b0;
@@ -1256,10 +1343,51 @@ package mle_tb_pkg;
       ring_check(COLLECTOR, COLLECTOR_SENT, 32'(received), "results_sent");
     endtask
 
+    // fits that reached a tile, or those with a flag, in a run without a compute reset or a dropped window
+    static function int fits_sent(int tile, bit flagged_only = 1'b0);
+      int count = 0;
+      foreach (arrivals[i]) begin
+        if (i % TILES == tile && (!flagged_only || arrivals[i].words[0][3:0] != 4'b0)) count++;
+      end
+      return count;
+    endfunction
+
+    // status reads at successive ring cycles, in which busy clears once and nothing changes after that
+    static function void check_status_trace(int tile, int first, int last, string what);
+      logic [31:0] final_status = ring_reply[last];
+      bit cleared = 1'b0;
+      int done_reads = 0;
+      string trace = "";
+      for (int i = first; i <= last; i++) trace = {trace, $sformatf(" %0h", ring_reply[i][2:0])};
+      if (ring_reply[first][TILE_BUSY] !== 1'b1) begin
+        fail($sformatf("tile %0d not busy %s (status%s)", tile, what, trace));
+        return;
+      end
+      if (final_status[2:0] !== 3'b010) begin
+        fail($sformatf("tile %0d status%s %s, expected busy to clear with done", tile, trace, what));
+        return;
+      end
+      for (int i = first; i <= last; i++) begin
+        if (cleared && ring_reply[i][2:0] !== final_status[2:0]) begin
+          fail($sformatf("tile %0d status%s %s changes after the handshake ends", tile, trace, what));
+          return;
+        end
+        if (ring_reply[i][TILE_BUSY] === 1'b0) cleared = 1'b1;
+        if (ring_reply[i][2:0] === 3'b011) done_reads++;
+      end
+
+      // busy waits for the acknowledge to fall through two synchronizer stages after the result is taken
+      if (done_reads < 2) fail($sformatf("tile %0d status%s %s clears busy within a ring cycle of done", tile, trace, what));
+    endfunction
+
     static task run_apply();
       int tag;
       int fill;
       int windows = case_windows[APPLIED];
+      int status_tags [TILES];
+      logic [31:0] values [SETTINGS];
+      int fits_before [TILES];
+      int flagged_before [TILES];
 
       // traffic on the defaults while the applied set is written
       queue_case(SHORT, 0, case_windows[SHORT], 10);
@@ -1296,6 +1424,65 @@ package mle_tb_pkg;
       queue_case(APPLIED, 0, windows, 10);
       wait_results(FIT_TIMEOUT * 2);
       check_defaults_flag(1'b0, "after a refused apply");
+
+      // on an idle block, a second apply while busy is dropped and the first ends once
+      write_settings_all(default_settings);
+      values = default_settings;
+      values[SIGMA0] = applied_settings[SIGMA0];
+      for (int t = 0; t < TILES; t++) begin
+        ring_post(make_flit(tile_node(t), 1'b1, COMMAND, COMMAND_APPLY), tag);
+        ring_post(make_flit(tile_node(t), 1'b1, TILE_SETTINGS + 6'(SIGMA0), values[SIGMA0]), tag);
+        ring_post(make_flit(tile_node(t), 1'b1, COMMAND, COMMAND_APPLY), tag);
+        ring_post(make_flit(tile_node(t), 1'b0, TILE_STATUS, '0), status_tags[t]);
+        for (int i = 0; i < 15; i++) ring_post(make_flit(tile_node(t), 1'b0, TILE_STATUS, '0), tag);
+      end
+      ring_wait(tag);
+      for (int t = 0; t < TILES; t++) begin
+        check_status_trace(t, status_tags[t], status_tags[t] + 15, "after a second apply");
+        check_settings(t, values, "set written while busy");
+        fits_before[t] = fits_sent(t);
+        flagged_before[t] = fits_sent(t, 1'b1);
+        ring_check(tile_node(t), TILE_FITS_DONE, 32'(fits_before[t]), "fits_done from an apply");
+        ring_check(tile_node(t), TILE_FITS_FLAGGED, 32'(flagged_before[t]), "fits_flagged from an apply");
+      end
+      fit_per_tile('0, 0);
+
+      // a refresh and a second apply while every apply waits for a fit in flight are dropped too
+      write_settings_all(applied_settings);
+      values = applied_settings;
+      values[SIGMA0] = default_settings[SIGMA0];
+      queue_case(SHORT, TILES, TILES);
+      wait_link_empty();
+      wait_cycles(4 * PASS_CYCLES);
+      post_apply_all(tag);
+      for (int t = 0; t < TILES; t++) begin
+        ring_post(make_flit(tile_node(t), 1'b1, TILE_SETTINGS + 6'(SIGMA0), values[SIGMA0]), tag);
+      end
+      for (int t = 0; t < TILES; t++) begin
+        ring_post(make_flit(tile_node(t), 1'b1, COMMAND, COMMAND_REFRESH), tag);
+        ring_post(make_flit(tile_node(t), 1'b1, COMMAND, COMMAND_APPLY), tag);
+      end
+
+      // the snapshot in the ring registers is one fit behind, so a refresh that was taken would show
+      for (int t = 0; t < TILES; t++) begin
+        ring_check(tile_node(t), TILE_STATUS, 32'h1, "status while an apply waits for a fit", 32'h1);
+        ring_check(tile_node(t), TILE_FITS_DONE, 32'(fits_before[t]), "fits_done while an apply waits for a fit");
+        ring_check(tile_node(t), TILE_FITS_FLAGGED, 32'(flagged_before[t]),
+                   "fits_flagged while an apply waits for a fit");
+      end
+      wait_results(FIT_TIMEOUT * 2);
+      wait_apply_result(1'b0, 400, "held while a fit was in flight");
+      for (int t = 0; t < TILES; t++) begin
+        ring_check(tile_node(t), TILE_FITS_DONE, 32'(fits_sent(t)), "fits_done from an apply after a fit");
+        ring_check(tile_node(t), TILE_FITS_FLAGGED, 32'(fits_sent(t, 1'b1)), "fits_flagged from an apply after a fit");
+      end
+      refresh({1, 2, 3, 4});
+      for (int t = 0; t < TILES; t++) begin
+        ring_check(tile_node(t), TILE_FITS_DONE, 32'(fits_sent(t)), "fits_done after a refresh");
+        ring_check(tile_node(t), TILE_FITS_FLAGGED, 32'(fits_sent(t, 1'b1)), "fits_flagged after a refresh");
+        check_settings(t, values, "set written while busy");
+      end
+      fit_per_tile('1, TILES);
     endtask
 
     // a variant of the creep set, applied on an idle block, after which its changes are undone in the ring registers
@@ -1807,8 +1994,71 @@ package mle_tb_pkg;
 
     static task run_credit_release();
       int windows = case_windows[SHORT];
+      longint functional_wait;
+      longint test_wait;
+      longint final_wait;
+      int functional_loss;
+      int test_loss;
+      int ring_cycles;
+      int clocks;
+      longint functional_end;
+      longint test_end;
+
       if (credits_available != 0) fail("credits counted before the sender's counter runs");
       while (burst_state != 2) @(clock_rise);
+      if (credits_available != CREDITS) fail($sformatf("sender counted %0d of the %0d credits", credits_available, CREDITS));
+
+      // releases in functional mode and in test mode, where two synchronizer stages drop out of each domain
+      credit_wait(functional_wait);
+      ring_release_loss(functional_loss);
+      compute_reset_assert();
+      set_test_mode(1'b1);
+      credit_wait(test_wait);
+      ring_release_loss(test_loss);
+      note($sformatf("first credit %0d cycles after rst_n, %0d in test mode", functional_wait, test_wait));
+      note($sformatf("%0d ring cycles lost after ring_rst_n, %0d in test mode", functional_loss, test_loss));
+      if (functional_wait - test_wait != 2) begin
+        fail($sformatf("test mode moves the first credit by %0d cycles, expected 2", functional_wait - test_wait));
+      end
+      if (functional_loss - test_loss != 2) begin
+        fail($sformatf("test mode moves the first kept flit by %0d ring cycles, expected 2", functional_loss - test_loss));
+      end
+
+      // the tiles' compute synchronizers show at the pins only through the handshake, so a release in test mode two
+      // cycles after one in functional mode, at the same phase of ring_clk, must end a pending refresh in the same
+      // ring cycle, at offsets over a whole ring period
+      common_ring_cycles(ring_cycles, clocks);
+      note($sformatf("clocks return to the same phase after %0d ring cycles, %0d clk cycles", ring_cycles, clocks));
+      for (int offset = 0; offset * ring_cycles <= clocks; offset++) begin
+        longint anchor;
+        compute_reset_assert();
+        set_test_mode(1'b0);
+        anchor = ring_cycle + 16;
+        refresh_across_release(anchor, offset, functional_end);
+        compute_reset_assert();
+        set_test_mode(1'b1);
+        refresh_across_release(anchor + ring_cycles, offset + 2, test_end);
+        note($sformatf("rst_n released at fall %0d after a ring edge, refresh ends at ring cycle %0d, in test mode %0d",
+                       offset + 1, functional_end, test_end));
+        if (test_end != functional_end) begin
+          fail($sformatf("refresh across the release of rst_n ends at ring cycle %0d in test mode, %0d in functional mode",
+                         test_end, functional_end));
+        end
+      end
+
+      // back in functional mode, both domains are reset before any traffic
+      compute_reset_assert();
+      ring_reset_assert();
+      set_test_mode(1'b0);
+      wait_ring_cycles(2);
+      ring_reset_release();
+      compute_reset_release();
+      while (burst_state != 2) @(clock_rise);
+      final_wait = burst_start - release_cycle;
+      if (final_wait != functional_wait) begin
+        fail($sformatf("first credit %0d cycles after rst_n once test_mode is low again, expected %0d", final_wait,
+                       functional_wait));
+      end
       if (credits_available != CREDITS) fail($sformatf("sender counted %0d of the %0d credits", credits_available, CREDITS));
       queue_case(SHORT, 0, windows);
       wait_results(FIT_TIMEOUT * 2);
