@@ -20,8 +20,9 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: synth lint bench equiv equiv-tile equiv-top signoff ci
+.PHONY: synth lint bench model equiv equiv-tile equiv-top signoff ci
 
 # synthesis
 synth: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -37,6 +38,10 @@ bench:
 	else \
 	  signoff run signoff/mle_top.toml --only design,bench --out build/signoff_bench; \
 	fi
+
+# reference model: its own checks, and the committed vectors against a fresh run
+model:
+	python3 -m pytest -q model/test_model.py
 
 # equivalence of each level's last netlist to its RTL: that of the latest layout stage, else synthesis
 last_stage = $(lastword $(sort $(filter-out %-failed.odb,$(notdir $(wildcard $(call flow_results,$(1))/[2-6]_*.odb)))))
@@ -64,9 +69,10 @@ SIGNOFF_LAYOUTS = $(foreach level,tile top,$(call flow_results,$(level))/6_final
 
 signoff: $(SIGNOFF_LAYOUTS) $(TILE_VIEWS)/mle_tile.gds
 	status=0; \
-	signoff run signoff/mle_tile.toml || status=1; \
-	signoff run signoff/mle_top.toml || status=1; \
+	signoff run signoff/mle_tile.toml --out build/signoff/mle_tile || status=1; \
+	signoff run signoff/mle_top.toml --out build/signoff/mle_top || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # continuous integration
