@@ -19,7 +19,7 @@ flow_results = $(FLOW_BUILD)/results/ihp-sg13g2/$($(1)_DESIGN)/base
 
 TILE_RESULTS = $(call flow_results,tile)
 TILE_VIEWS = $(FLOW_BUILD)/mle_tile
-TILE_ABSTRACT = $(TILE_VIEWS)/mle_tile.lef $(TILE_VIEWS)/mle_tile_slow.lib $(TILE_VIEWS)/mle_tile_fast.lib
+TILE_ABSTRACT = $(TILE_VIEWS)/mle_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/mle_tile_$(corner).lib)
 export TILE_VIEWS_DIR = $(abspath $(TILE_VIEWS))
 
 # one stage a call, from the database of the stage before
@@ -30,7 +30,8 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(OPENROAD_EXE)
 
-FLOW_VIEW_SCRIPTS = flow/common/abstract.tcl flow/common/image.tcl flow/common/timing.tcl flow/common/write_def.tcl
+FLOW_VIEW_SCRIPTS = flow/common/abstract.tcl flow/common/eco.tcl flow/common/image.tcl flow/common/timing.tcl \
+	flow/common/write_def.tcl
 flow_settings = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(filter-out $(FLOW_VIEW_SCRIPTS),$(wildcard flow/common/*.tcl))
 
 define flow_level
@@ -99,25 +100,55 @@ $(eval $(call flow_level,top,$(TILE_ABSTRACT),$(abspath $(PLATFORM_LEFS) $(SRAM_
 # Timing views are written one corner a session, because with both corners
 # loaded the fast view takes the slow clock-to-output and hides hold at the top.
 TILE_VIEW_STAGE ?= 6_final
+TILE_VIEW_RESULTS ?= $(TILE_RESULTS)
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-tile_view = VIEW_ODB=$(abspath $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb) \
-	VIEW_SDC=$(abspath $(TILE_RESULTS)/$(TILE_VIEW_STAGE).sdc) \
-	VIEW_SPEF=$(abspath $(TILE_RESULTS)/$(TILE_VIEW_STAGE).spef) \
+tile_view = VIEW_ODB=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb) \
+	VIEW_SDC=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).sdc) \
+	VIEW_SPEF=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).spef) \
 	VIEW_PROPAGATED=$(if $(filter 2% 3%,$(TILE_VIEW_STAGE)),0,1) \
 	VIEW_DIR=$(TILE_VIEWS_DIR) COMMON_DIR=$(abspath flow/common) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	VIEW_CORNER=$(1) VIEW_LIBS=$(PLATFORM_LIBS)/$(2) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/abstract.tcl
 
-$(TILE_ABSTRACT) &: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb flow/common/abstract.tcl
+$(TILE_ABSTRACT) &: $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb flow/common/abstract.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call tile_view,slow,sg13g2_stdcell_slow_1p08V_125C.lib)
+	$(call tile_view,typ,sg13g2_stdcell_typ_1p20V_25C.lib)
 	$(call tile_view,fast,sg13g2_stdcell_fast_1p32V_m40C.lib)
 
-$(TILE_VIEWS)/mle_tile.gds: $(TILE_RESULTS)/6_final.gds
+$(TILE_VIEWS)/mle_tile.gds: $(TILE_VIEW_RESULTS)/6_final.gds
 	mkdir -p $(TILE_VIEWS)
 	cp $< $@
 
 $(call flow_results,top)/6_final.gds: $(TILE_VIEWS)/mle_tile.gds
+
+# ECO: repairs on a level's routed database with extracted parasitics, the
+# sign-off run's where tile_SIGNOFF_OUT or top_SIGNOFF_OUT names its folder, then
+# the flow's final report and GDS in a variant of its own. TILE_VIEW_RESULTS set to
+# the tile's variant gives the top the repaired tile.
+ECO_VARIANT ?= eco
+eco_results = $(FLOW_BUILD)/results/ihp-sg13g2/$($(1)_DESIGN)/$(ECO_VARIANT)
+eco_spef = $(if $($(1)_SIGNOFF_OUT), \
+	ECO_SPEF_SLOW=$(abspath $($(1)_SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(abspath $($(1)_SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef)
+
+define eco_level
+$(foreach file,odb def v sdc,$(call eco_results,$(1))/6_final.$(file)) &: \
+		$(call flow_results,$(1))/6_final.odb flow/common/eco.tcl
+	$(call flow_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_ODB=$$(abspath $$<) $(call eco_spef,$(1)) \
+		RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(call flow_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
+
+$(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.odb
+	$(call flow_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+.PHONY: eco-$(1)
+eco-$(1): $(call eco_results,$(1))/6_final.gds
+endef
+
+$(eval $(call eco_level,tile))
+$(eval $(call eco_level,top))
 
 .PHONY: abstract-tile flow-tile flow-top check-floorplan
 abstract-tile: $(TILE_ABSTRACT)

@@ -2,6 +2,7 @@
 # constraints are read again once the tree exists and timing is repaired after.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source $::env(COMMON_DIR)/scan_enable.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,3 +1,5 @@
+source $::env(COMMON_DIR)/port_buffers.tcl
+
 proc scan_block {} {
   return [ord::get_db_block]
 }
@@ -324,4 +326,17 @@ proc scan_unclocked {domains} {
     utl::warn FLW 902 "[llength $unclocked] scan flops have no clock, such as [[lindex $unclocked 0] getName]"
   }
   return $unclocked
+}
+
+# the flow buffers the ports before the chains exist, so the scan ports get
+# their buffers here
+proc scan_buffer_ports {} {
+  set count 0
+  foreach bterm [[scan_block] getBTerms] {
+    if {[regexp {^scan_(in|out|ring_in|ring_out)(\[|$)} [$bterm getName]] && [$bterm getNet] != "NULL"} {
+      port_buffer $bterm
+      incr count
+    }
+  }
+  puts "scan: $count scan ports buffered"
 }

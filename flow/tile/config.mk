@@ -13,11 +13,16 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 # floorplan
 export DIE_AREA = 0 0 1522.08 2222.64
 export CORE_AREA = 2.88 3.78 1519.2 2218.86
+export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/scan_enable.tcl
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
-export METAL3_ADJUSTMENT = 0.15
+# the tile routes on Metal2 to Metal4 alone, with Metal3 its only layer
+# across, so the reserves for detailed routing are kept small
+export METAL2_ADJUSTMENT = 0.4
+export METAL3_ADJUSTMENT = 0.05
+export UPPER_ADJUSTMENT = 0.15
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export BUS_STRIP = 40
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

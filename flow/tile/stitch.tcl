@@ -22,6 +22,7 @@ scan_attach [[ord::get_db_block] findBTerm scan_ring_out] $last
 scan_list_add $list ring [lmap inst $flops {$inst getName}]
 
 close $list
+scan_buffer_ports
 
 source $::env(COMMON_DIR)/regions.tcl
 region_release

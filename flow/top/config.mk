@@ -13,7 +13,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS_DIR)/mle_tile.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS_DIR)/mle_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS_DIR)/mle_tile_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS_DIR)/mle_tile_typ.lib
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(TILE_VIEWS_DIR)/mle_tile.gds
 
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
@@ -28,11 +28,17 @@ export SRAM_CHANNEL = 80
 export SRAM_PAIR_GAP = 30
 export SRAM_COLUMN_GAP = 40.32
 export SRAM_WEST_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/scan_enable.tcl
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export METAL3_ADJUSTMENT = 0.5
+# every upright wire between the memory banks runs beside the memories, most
+# in the strip east of them, and every wire out of a bank through the mouth of
+# its channel. The cells there are sparse, so the layers are given over to wires.
+export METAL2_ADJUSTMENT = 0.05
+export METAL3_ADJUSTMENT = 0.4
+export UPPER_ADJUSTMENT = 0.0
 # no timing repair at the floorplan: its buffer trees would split the nets
 # that the corridor carries across the tiles.
 export REMOVE_ABC_BUFFERS = 1
@@ -44,7 +50,7 @@ export COLLECTOR_CELLS ?= u_collector*
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # place
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/corridor.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/post_resize.tcl
@@ -55,7 +61,10 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export CLOCK_BUFFER = sg13g2_buf_8
 export CLOCK_TRIM_BUFFER = sg13g2_buf_2
 export CLOCK_SEGMENT = 400
-export MEMORY_CLOCK_EARLY = 1.0
+# the memories' clock leads the registers by enough for their 5.5 ns read at
+# the slow corner and for their 0.34 ns input hold time at the fast one
+export MEMORY_CLOCK_EARLY = 0.8
+export MEMORY_HOLD_EARLY = 0.5
 export TILE_CLOCK_LATENCY = 2.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl

@@ -103,6 +103,14 @@ proc layout_sram_channel {bank} {
   return [list $x [expr {$lower + $height}] [expr {$x + 2 * $width + $::env(SRAM_COLUMN_GAP)}] $upper]
 }
 
+# the strip of the west region east of the memory columns, which alone
+# joins the banks upright, since the memories block Metal1 to Metal4.
+proc layout_sram_strip {} {
+  lassign [layout_west_region] left bottom right top
+  lassign [layout_sram_channel 0] channel_left channel_bottom channel_right
+  return [list [expr {$channel_right + $::env(SRAM_COLUMN_GAP) / 2}] $bottom $right $top]
+}
+
 # dictionary order compares the numbers in the names, so banks come in order
 proc layout_srams {} {
   set srams {}

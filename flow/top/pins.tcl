@@ -24,7 +24,8 @@ proc place_in_channel {names bank} {
 lassign [layout_corridor] left bottom right top
 place_west {clk ring_clk rst_n ring_rst_n scan_en test_mode} [expr {$bottom + 5.04}] 5.04
 
-# window link, ring and scan inputs through the memory channels
+# window link, ring and scan inputs through the memory channels, the ring in
+# the top one, near the height of the tiles' ring pins
 set link [concat win_valid win_first [bus_ports win_data*] win_credit]
 set ring [concat [bus_ports ring_in*] scan_ring_in]
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -33,8 +34,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
     lappend scan "scan_in\[$chain\]"
   }
   switch $bank {
-    1 {set names [concat $ring $scan]}
     2 {set names [concat $link $scan]}
+    3 {set names [concat $ring $scan]}
     default {set names $scan}
   }
   place_in_channel $names $bank

@@ -5,10 +5,12 @@ source $::env(LEVEL_DIR)/trunk.tcl
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-proc mean_arrival {pins} {
+# with both corners loaded, the latest arrival is the slow corner's and the
+# earliest the fast corner's
+proc mean_arrival {pins {side max}} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    set total [expr {$total + [get_property [get_pins $pin] arrival_${side}_rise]}]
   }
   return [expr {$total / max(1, [llength $pins])}]
 }
@@ -18,13 +20,17 @@ proc clock_pins {insts pin} {
 }
 
 # tile registers count with the tile's own tree, from its views.
-proc tile_arrival {} {
-  set latency_file $::env(TILE_VIEWS_DIR)/mle_tile_slow.latency
-  set latency $::env(TILE_CLOCK_LATENCY)
+proc tile_arrival {{corner slow}} {
+  set latency_file $::env(TILE_VIEWS_DIR)/mle_tile_$corner.latency
   if {[file exists $latency_file]} {
     set latency [string trim [read [open $latency_file]]]
+  } elseif {$corner == "slow"} {
+    set latency $::env(TILE_CLOCK_LATENCY)
+  } else {
+    utl::error FLW 931 "no tile clock latency at the $corner corner in $latency_file"
   }
-  return [expr {[mean_arrival {u_tile_0/clk u_tile_1/clk u_tile_2/clk u_tile_3/clk}] + $latency}]
+  set side [expr {$corner == "slow" ? "max" : "min"}]
+  return [expr {[mean_arrival {u_tile_0/clk u_tile_1/clk u_tile_2/clk u_tile_3/clk} $side] + $latency}]
 }
 
 # puts one buffer more ahead of each given tap.
@@ -76,8 +82,9 @@ set collector_pins [clock_pins $collector_flops CLK]
 set sram_pins [clock_pins [layout_srams] A_CLK]
 set tile_taps [lmap tile {0 1 2 3} {last_stage clk_tile_$tile}]
 
-# the memories take the trunk or feeder branch node that clocks them closest
-# to their lead over the feeder's registers, which are then levelled with the
+# the memories take the latest trunk or feeder branch node that clocks them
+# early enough for their read path at the slow corner and for their long hold
+# time at the fast one. The feeder's registers are then levelled with the
 # tiles'. Each node is tried in place.
 proc connect_memories {node} {
   set block [ord::get_db_block]
@@ -92,21 +99,23 @@ proc connect_memories {node} {
   estimate_parasitics -placement
 }
 
-set target [tile_arrival]
 set nodes [concat clk_root [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
   expr {[regexp {^clk_(trunk|feeder)_[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}
 }]]]
 set best {}
-set best_error 1e9
 foreach node $nodes {
   connect_memories $node
-  set lead [expr {$target - [mean_arrival $sram_pins]}]
-  set error [expr {abs($lead - $::env(MEMORY_CLOCK_EARLY))}]
-  puts [format "clock: memories from %s lead by %.3f ns" $node $lead]
-  if {$lead >= 0.8 && $error < $best_error} {
+  set slow_lead [expr {[tile_arrival slow] - [mean_arrival $sram_pins max]}]
+  set fast_lead [expr {[tile_arrival fast] - [mean_arrival $sram_pins min]}]
+  puts [format "clock: memories from %s lead by %.3f ns slow and %.3f ns fast" $node $slow_lead $fast_lead]
+  if {$slow_lead >= $::env(MEMORY_CLOCK_EARLY) && $fast_lead >= $::env(MEMORY_HOLD_EARLY)
+      && ($best == {} || $slow_lead < $best_lead)} {
     set best $node
-    set best_error $error
+    set best_lead $slow_lead
   }
+}
+if {$best == {}} {
+  utl::error FLW 932 "no clock node leads the memories by $::env(MEMORY_CLOCK_EARLY) ns slow and $::env(MEMORY_HOLD_EARLY) ns fast"
 }
 connect_memories $best
 
@@ -139,8 +148,9 @@ set tiles [tile_arrival]
 set feeder [mean_arrival $feeder_pins]
 set collector [mean_arrival $collector_pins]
 set memories [mean_arrival $sram_pins]
-puts [format "clock: registers of the tiles %.3f, feeder %.3f, collector %.3f; memories %.3f, %.3f ns ahead of the feeder" \
-  $tiles $feeder $collector $memories [expr {$feeder - $memories}]]
+set fast_lead [expr {[mean_arrival $feeder_pins min] - [mean_arrival $sram_pins min]}]
+puts [format "clock: registers of the tiles %.3f, feeder %.3f, collector %.3f; memories %.3f, %.3f ns ahead of the feeder (%.3f fast)" \
+  $tiles $feeder $collector $memories [expr {$feeder - $memories}] $fast_lead]
 
 detailed_placement
 source $::env(COMMON_DIR)/post_cts.tcl

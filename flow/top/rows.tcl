@@ -88,12 +88,35 @@ proc collector_cells {} {
   return [concat [dict values $members] [dict values $cone]]
 }
 
-set collector [collector_cells]
+region_create collector INCLUSIVE [layout_east_region] [collector_cells]
+
+# each memory's input registers stand in the channel of its bank, beside the
+# pins that they drive
+for {set bank 0} {$bank < 4} {incr bank} {
+  region_create bank_$bank INCLUSIVE [layout_sram_channel $bank] [region_cells "u_bank_$bank.*.u_sram.macro_*"]
+}
+
+# the read registers, the dispatcher and the ingress stand in the strip east
+# of the memories, so that the read multiplexers and the write words cross
+# between banks there. Left to the placer, they sit in the channels and their
+# wires crowd the narrow gaps beside the memory columns. The read registers
+# of a bank stay level with its pair of rows, or the placer gathers all of
+# them near the window bus pins and the strip overflows.
+lassign [layout_sram_strip] strip_left strip_bottom strip_right strip_top
+set sram_height [layout_um [[layout_master RM_IHPSG13_1P_256x32_c2_bm_bist] getHeight]]
+for {set bank 0} {$bank < 4} {incr bank} {
+  lassign [layout_sram_channel $bank] left bottom right top
+  region_create read_$bank INCLUSIVE \
+    [list $strip_left [expr {$bottom - $sram_height}] $strip_right [expr {$top + $sram_height}]] \
+    [region_cells "u_bank_$bank.*.u_sram.rdata*"]
+}
+region_create dispatch INCLUSIVE [layout_sram_strip] [concat [region_cells "u_dispatch.*"] [region_cells "u_ingress.*"]]
+
+# the rest of the feeder
 set feeder {}
 foreach inst [region_cells *] {
-  if {[lsearch -exact $collector $inst] < 0} {
+  if {[$inst getRegion] == "NULL"} {
     lappend feeder $inst
   }
 }
-region_create collector INCLUSIVE [layout_east_region] $collector
 region_create feeder INCLUSIVE [layout_west_region] $feeder

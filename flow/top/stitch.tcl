@@ -55,3 +55,4 @@ set east [lindex [scan_keep_synchronizers [list [scan_order_band [lindex [scan_b
 stitch_chain $list ring $west $east scan_ring_in scan_ring_out
 
 close $list
+scan_buffer_ports
