@@ -65,9 +65,17 @@ module mle_tb;
   end
 
   // pins
+  // The resets fall 1 ps after the start, so that every asynchronous clear
+  // sees an edge even when the simulator starts the design in a random state.
   initial begin
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1ps;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+  end
+
+  initial begin
     win_valid = 1'b0;
     win_first = 1'b0;
     win_data = '0;
