@@ -60,9 +60,9 @@ lib = { slow = "$tile/mle_tile_slow.lib", typical = "$tile/mle_tile_typ.lib", fa
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out", "u_tile_*/scan_in*", "u_tile_*/scan_ring_in"]
 stage = "layout"
-reason = "the chains are stitched by location after global placement; the RTL passes the tiles' scan outputs through"
+reason = "the chains are stitched by location after global placement, through the feeder and the collector into the tiles' scan pins; the RTL passes the tiles' scan outputs through"
 
 # resets
 [[crossing]]
