@@ -59,10 +59,10 @@ lib = { slow = "$tile/mle_tile_slow.lib", typical = "$tile/mle_tile_typ.lib", fa
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out", "u_tile_*/scan_in*", "u_tile_*/scan_ring_in"]
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0, "u_tile_*/scan_ring_in" = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
-reason = "the chains are stitched by location after global placement, through the feeder and the collector into the tiles' scan pins; the RTL passes the tiles' scan outputs through"
+reason = "the chains are stitched by location after global placement, through the feeder and the collector into the tiles' scan pins, which the tile reads only in shift mode; the RTL passes the tiles' scan outputs through"
 
 # resets
 [[crossing]]

@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something, with its record. Timing is at the slow
+corner for setup and the fast corner for hold, with 5% derates. Rows marked
+flow are the flow's own reports; rows marked sign-off are ``signoff run``.
+
+===  ======  ==============  =========  =========  ==========  ==============  =====  ===========
+run  level   stage reached   WNS (ns)   TNS (ns)   hold (ns)   overflow        DRC    cell area
+===  ======  ==============  =========  =========  ==========  ==============  =====  ===========
+001  tile    GDS (flow)      +0.09      0                      109 edges       0      2.24 mm2
+001  top     GDS (flow)      -2.99      -664                   4,812 edges     0      0.32 mm2
+002  tile    sign-off        +0.050     0          +0.099                      0      2.24 mm2
+003  tile    sign-off        +0.361     0          +0.081      0               0      2.23 mm2
+003  top     sign-off        +0.418     0          +0.115      1 edge          0      0.32 mm2
+===  ======  ==============  =========  =========  ==========  ==============  =====  ===========
+
+Records: ``001_first_layouts.rst``, ``002_tile_signoff_1.rst``,
+``003_final_signoff.rst``. ``signoff.csv`` holds the main figures of the
+last recorded sign-off of each level, which sign-off's ``record`` check
+compares later runs with.
