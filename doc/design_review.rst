@@ -87,7 +87,7 @@ to S4 from the second.
        scan flops alone take 63.5 um2 each.
      - high
      - The tile outline is derived from its synthesized cell area at 68%.
-     - floorplan check script, tile placement run
+     - run 003: the tile's outline is sized from its cells, 66.4% full
    * - R9
      - SRAM input hold of up to 0.92 ns at the slow corner against a scan
        flop's 0.38 ns clock-to-output needs about 544 delay cells, 4.2% of
@@ -96,22 +96,23 @@ to S4 from the second.
      - The SRAM clock pins run at least 0.7 ns ahead of the feeder's
        registers at the slow corner, and read-register hold is checked at
        the fast corner.
-     - top clock-tree run and sign-off timing (open until the top's tree is
-       built)
+     - run 003: the SRAM clocks lead by 1.67 ns (slow) and 0.56 ns (fast),
+       hold buffers are 0.54% of the top's cell area, hold slack +0.115 ns
    * - R10
      - The die less the tiles is 2.02 mm2, of which the SRAMs and the top's
        cells fill 49.8%, not 62%.
      - medium
      - The top's utilization counts its cells and SRAMs over the west and
        east regions only.
-     - floorplan check script
+     - floorplan check script; still open at 42%, because the tile grew
+       3.8 times and the die is held near 3:1
    * - R11
      - Eight rows of macros with 80 um channels need 1,270 um, the whole old
        die height.
      - medium
      - Two columns of four facing pairs (R0 over MX) with 80 um channels in
        the taller outline of R8.
-     - top placement and global route
+     - run 003: the top routes with no router or DRC marker
    * - S1
      - With most-free bank choice, after a burst the banks tie and the last
        window of frame f and the first of frame f+1 go to tiles whose slots

@@ -481,8 +481,10 @@ Size
 
 The first synthesis decides the sizes. A tile synthesizes to 130,971 cells
 with 16,890 registers and 1.89 mm2 of cells before scan, and the top to
-9,905 cells with 3,231 registers besides its sixteen SRAMs. The block
-therefore holds about 534,000 cells, against the 138,000 first estimated.
+9,905 cells with 3,231 registers besides its sixteen SRAMs. After scan,
+the clock trees and repair the block holds 507,295 cells at all levels
+(sign-off's count in run 003), against the 138,000 first estimated, and a
+tile holds 124,512 logic cells, buffers and ties aside.
 The difference lies in the registers: each tile keeps three slots' edge
 tables (2,268 bits), the pixel buffer (1,568 bits), the settings in three
 copies (1,536 bits), the solver's register files and the multiplier
@@ -503,14 +505,18 @@ behind the west pins. Signals route on Metal2 to Metal4.
 
 The top is a west-to-east row. The west region holds the sixteen SRAMs in two
 columns of four facing pairs, the upper macro R0 and the lower MX so that
-both pin edges face the channel between them, with each pair row one bank
-and its read registers and write path in that channel. A logic column toward
-``u_tile_0`` holds the ingress, the dispatcher and the window-bus register.
+both pin edges face the channel between them, with each pair row one bank.
+The input registers of each macro stand in its bank's channel. A strip east
+of the memories, toward ``u_tile_0``, holds each bank's read registers level
+with the bank, the ingress, the dispatcher and the window-bus register. The
+memories block Metal1 to Metal4, so that strip is the main upright passage
+between the banks.
 The four tiles follow in a row with channels of 14.88 um, then the east
 region of 90.24 um with the collector. A north corridor of 41.58 um runs the
 full length above the tiles and carries the clock trunk and the reset and
 test fan-out to the tiles' north pins. The die is 7,338.24 x 2,271.78 um,
-3.23 times as long as tall.
+3.23 times as long as tall. The ring pins stand level with the
+tiles' ring pins.
 
 The top's utilization counts its cells and SRAMs over the west and east
 regions, because the corridor and the channels carry only wiring and the
@@ -528,9 +534,15 @@ middle of the tile row and branches with equal length to the four tiles'
 clock pins, the feeder and the collector, with trim buffers so that the
 registers of the feeder, the tiles and the collector are clocked within a few
 tens of picoseconds of each other. The SRAMs take their clock from the
-feeder's branch ahead of the registers, about 1 ns early at the slow corner,
-which covers their input hold and gives the read path time. Every SRAM input
-comes from a register beside its macro.
+feeder's branch at a node chosen after the tree, so that they run at least
+0.8 ns early at the slow corner and 0.5 ns early at the fast corner (1.67 ns
+and 0.56 ns in run 003). That covers the macros' input hold and gives the
+read path time. Every SRAM input comes from a register beside its macro.
+
+``scan_en`` is constant in both sign-off modes and must settle within one
+40 ns shift cycle. The flow alone bounds its paths by a maximum delay of
+40 ns, because timed at 6.45 ns across the die they kept the repair from
+converging, and it still repairs hold on the shift paths.
 
 Power grid
 ----------
@@ -542,3 +554,12 @@ TopMetal2 (horizontal) straps 2.2 um wide at a 75.6 um pitch. TopMetal1
 lands on the tiles' Metal5 pins, and on Metal5 macro grids that cross the
 SRAMs' upright Metal4 supply pins. The static IR-drop limit of 3% per rail
 is split 2% in the tile and 1% in the top, because the drops add.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 818ffee. Every later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The die of
+the tile is 1,522.08 x 2,222.64 um with a core of 1,516.32 x 2,215.08 um at
+66.4% utilization, and the die of the top is 7,338.24 x 2,271.78 um with a
+core of 7,330.56 x 2,264.22 um.
