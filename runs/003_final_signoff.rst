@@ -55,5 +55,16 @@ Diagnosis and fixes
 - ``levels`` failed because the tile's report said FAIL; it follows the
   tile's verdict.
 
-The tile was then run whole again, and the top's gatesim, equiv and rtl
-checks alone; their outcome is in the README.
+After the fixes
+---------------
+
+The tile run whole again (36 minutes) ended ``SIGNOFF OPEN mle_tile (not
+signed off): 25 passed; open: mutants, size``. The top's gate simulation,
+equivalence and rtl checks, run alone on the same layout, passed (24 of 24,
+6 of 6, 6 of 6), and ``levels`` reads the tile's report as open. The
+project's flat checks on sign-off's netlists and parasitics gave setup
++0.273 ns at the slow corner and hold +0.038 ns at the fast one across the
+whole hierarchy, skew over 65,768 compute flops of 0.267 ns (slow) and
+0.110 ns (fast), and 0.014 ns between neighbouring tiles' bus registers.
+The skew script first stopped on an end point without a register clock
+pin, which it now skips. The top's whole run was not repeated.

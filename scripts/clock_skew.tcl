@@ -43,6 +43,10 @@ for {set tile 0} {$tile < 3} {incr tile} {
     foreach launch $launches {
       foreach capture $captures {
         set capture_clock [get_pins -of_objects $capture -filter "is_register_clock == 1"]
+        # end points without a register clock pin have no arrival to compare
+        if {[llength $capture_clock] == 0} {
+          continue
+        }
         set difference [expr {[clock_arrival $capture_clock] - [clock_arrival $launch]}]
         lappend hops [list [expr {abs($difference)}] $difference u_tile_$tile/[get_name $east]]
       }

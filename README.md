@@ -32,14 +32,20 @@ commit 47d3812, signed with `signoff run` whole at each level.
 | utilization, top regions | 62% | 42% | open: the tile is 3.8 times the plan and the die is held near 3:1 |
 | channels between tiles | <= 15 um | 14.88 um | met |
 | east/west pin offset | 0 | 0 um, 261 pairs, 783 meetings | met |
-| skew, all compute flops | <= 0.6 ns | 0.283 ns slow (flat, flow extraction) | met |
+| skew, all compute flops | <= 0.6 ns | 0.267 ns slow, 0.110 ns fast (flat, sign-off parasitics); neighbouring tiles 0.014 ns against 0.15 | met |
+| flat timing, top with four tiles | >= 0 | setup +0.273 ns slow, hold +0.038 ns fast | met |
 | hold buffers | < 2% of cell area | 0.03% (tile), 0.54% (top) | met |
 | static IR drop | 3% (2% tile, 1% top) | 0.053% (tile), 0.28% (top), supplies ideal at the pins | met |
 | DRC, LVS | clean | 0 markers and LVS pass at both levels (main rules) | met |
 | cells | about 138,000 | 507,295 at all levels, 124,512 logic cells a tile against a bar of 105,000 | open |
 | mutation score | 26 of 30 | 23 of 30 (tile), pass (top) | open |
 
-Open items stand in `signoff/pending` with their figures and causes.
+The tile's second whole run ends `SIGNOFF OPEN` (25 checks pass; size and
+mutants open), and the top's gate simulation, equivalence and rtl checks
+pass on the fixes that run 003 called for, with `levels` open on the tile's
+verdict. Open items stand in `signoff/pending` with their figures and
+causes. `make ci` passed on a clean clone in 22 minutes (12 steps passed, 2
+failed as listed).
 
 ## Documents
 
