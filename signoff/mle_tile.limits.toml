@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 70000
+cells = 131000
 
 [limits]
 ir_drop_pct = 2.0
@@ -29,3 +29,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at the specification's 68% utilization of the frozen tile
+[[goal]]
+figure = "die_area_um2"
+max = 3310000

@@ -74,3 +74,9 @@ max = 3300
 [[goal]]
 figure = "bench_max_fit_latency_spread_cycles"
 max = 0
+
+# outline at the specification's 62% utilization of the west and east regions,
+# with the tiles at 68%
+[[goal]]
+figure = "die_area_um2"
+max = 15510000
