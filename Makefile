@@ -64,8 +64,9 @@ equiv-tile: $(TILE_NETLIST)
 equiv-top: $(TOP_NETLIST)
 	$(call equiv_level,top,$(TOP_RTL))
 
-# sign-off of both levels from a clean checkout, the tile first since the top takes its views
-SIGNOFF_LAYOUTS = $(foreach level,tile top,$(call flow_results,$(level))/6_final.gds $(call flow_results,$(level))/6_final.def)
+# sign-off of both levels from a clean checkout, on the layouts after the ECO
+# stage, the tile first since the top takes its views
+SIGNOFF_LAYOUTS = $(foreach level,tile top,$(call eco_results,$(level))/6_final.gds $(call eco_results,$(level))/6_final.def)
 
 signoff: $(SIGNOFF_LAYOUTS) $(TILE_VIEWS)/mle_tile.gds
 	status=0; \

@@ -18,6 +18,10 @@ top_SDC = $(TOP_SDC)
 flow_results = $(FLOW_BUILD)/results/ihp-sg13g2/$($(1)_DESIGN)/base
 
 TILE_RESULTS = $(call flow_results,tile)
+
+# the ECO variant of a level holds its final database
+ECO_VARIANT ?= eco
+eco_results = $(FLOW_BUILD)/results/ihp-sg13g2/$($(1)_DESIGN)/$(ECO_VARIANT)
 TILE_VIEWS = $(FLOW_BUILD)/mle_tile
 TILE_ABSTRACT = $(TILE_VIEWS)/mle_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/mle_tile_$(corner).lib)
 export TILE_VIEWS_DIR = $(abspath $(TILE_VIEWS))
@@ -32,16 +36,22 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_VIEW_SCRIPTS = flow/common/abstract.tcl flow/common/eco.tcl flow/common/image.tcl flow/common/timing.tcl \
 	flow/common/write_def.tcl
-flow_settings = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(filter-out $(FLOW_VIEW_SCRIPTS),$(wildcard flow/common/*.tcl))
+flow_settings = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) \
+	$(filter-out $(FLOW_VIEW_SCRIPTS) flow/common/views_%.tcl,$(wildcard flow/common/*.tcl))
 
+# Stages follow stamps of their sources' content, not the sources' dates.
 define flow_level
-$(call flow_results,$(1))/1_synth.odb: $($(1)_NETLIST) $($(1)_SDC) $(2)
+$(call content_stamp,flow_sdc_$(1),$($(1)_SDC))
+$(call content_stamp,flow_settings_$(1),$(call flow_settings,$(1)))
+$(call content_stamp,flow_timing_$(1),flow/common/timing.tcl)
+
+$(call flow_results,$(1))/1_synth.odb: $($(1)_NETLIST) $(call stamp,flow_sdc_$(1)) $(2)
 	mkdir -p $(call flow_results,$(1))
 	cp $($(1)_NETLIST) $(call flow_results,$(1))/1_2_yosys.v
 	cp $($(1)_SDC) $(call flow_results,$(1))/1_2_yosys.sdc
 	$(call flow_make,$(1)) do-1_synth
 
-$(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/1_synth.odb $(call flow_settings,$(1))
+$(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/1_synth.odb $(call stamp,flow_settings_$(1))
 	$(call flow_make,$(1)) do-floorplan
 
 $(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/2_floorplan.odb
@@ -70,7 +80,7 @@ $(FLOW_BUILD)/$($(1)_DESIGN)_%.png: $(call flow_results,$(1))/%.def
 	IMAGE_DEF=$$(abspath $$<) IMAGE_PNG=$$(abspath $$@) IMAGE_LEFS="$(3)" IMAGE_WIDTH=$(5) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl
 
-$(FLOW_BUILD)/$($(1)_DESIGN)_%.timing: $(call flow_results,$(1))/%.odb flow/common/timing.tcl
+$(FLOW_BUILD)/$($(1)_DESIGN)_%.timing: $(call flow_results,$(1))/%.odb $(call stamp,flow_timing_$(1))
 	REPORT_ODB=$$(abspath $$<) REPORT_SDC=$$(abspath $$(basename $$<).sdc) REPORT_SPEF=$$(abspath $$(basename $$<).spef) \
 	REPORT_PROPAGATED=$$(if $$(filter 2% 3%,$$*),0,1) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	REPORT_LIBS="$(4)" \
@@ -100,7 +110,7 @@ $(eval $(call flow_level,top,$(TILE_ABSTRACT),$(abspath $(PLATFORM_LEFS) $(SRAM_
 # Timing views are written one corner a session, because with both corners
 # loaded the fast view takes the slow clock-to-output and hides hold at the top.
 TILE_VIEW_STAGE ?= 6_final
-TILE_VIEW_RESULTS ?= $(TILE_RESULTS)
+TILE_VIEW_RESULTS ?= $(call eco_results,tile)
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 tile_view = VIEW_ODB=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb) \
 	VIEW_SDC=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).sdc) \
@@ -110,7 +120,8 @@ tile_view = VIEW_ODB=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb) \
 	VIEW_CORNER=$(1) VIEW_LIBS=$(PLATFORM_LIBS)/$(2) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/abstract.tcl
 
-$(TILE_ABSTRACT) &: $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb flow/common/abstract.tcl
+$(eval $(call content_stamp,flow_abstract,flow/common/abstract.tcl))
+$(TILE_ABSTRACT) &: $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb $(call stamp,flow_abstract)
 	mkdir -p $(TILE_VIEWS)
 	$(call tile_view,slow,sg13g2_stdcell_slow_1p08V_125C.lib)
 	$(call tile_view,typ,sg13g2_stdcell_typ_1p20V_25C.lib)
@@ -124,21 +135,21 @@ $(call flow_results,top)/6_final.gds: $(TILE_VIEWS)/mle_tile.gds
 
 # ECO: repairs on a level's routed database with extracted parasitics, the
 # sign-off run's where tile_SIGNOFF_OUT or top_SIGNOFF_OUT names its folder, then
-# the flow's final report and GDS in a variant of its own. TILE_VIEW_RESULTS set to
-# the tile's variant gives the top the repaired tile.
-ECO_VARIANT ?= eco
-eco_results = $(FLOW_BUILD)/results/ihp-sg13g2/$($(1)_DESIGN)/$(ECO_VARIANT)
+# the flow's final report and GDS in a variant of its own. The top takes the
+# repaired tile's views.
 eco_spef = $(if $($(1)_SIGNOFF_OUT), \
 	ECO_SPEF_SLOW=$(abspath $($(1)_SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
 	ECO_SPEF_FAST=$(abspath $($(1)_SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef)
 
+$(eval $(call content_stamp,flow_eco,flow/common/eco.tcl))
 define eco_level
 $(foreach file,odb def v sdc,$(call eco_results,$(1))/6_final.$(file)) &: \
-		$(call flow_results,$(1))/6_final.odb flow/common/eco.tcl
+		$(call flow_results,$(1))/6_final.odb $(call stamp,flow_eco)
 	$(call flow_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_ODB=$$(abspath $$<) $(call eco_spef,$(1)) \
 		RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(call flow_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
+	cp $(call flow_results,$(1))/scan_chains.txt $(call eco_results,$(1))/scan_chains.txt
 
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.odb
 	$(call flow_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-gds

@@ -6,8 +6,8 @@ PYTHON ?= python3
 CHECK_BUILD ?= build/checks
 
 # layouts
-CHECK_TILE ?= $(call flow_results,tile)
-CHECK_TOP ?= $(call flow_results,top)
+CHECK_TILE ?= $(call eco_results,tile)
+CHECK_TOP ?= $(call eco_results,top)
 CHECK_TILE_LEF ?= $(TILE_VIEWS)/mle_tile.lef
 CHECK_STAGE ?= 6_final
 

@@ -1,0 +1,96 @@
+design = "designs/mle_tile.json"
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/mle_tile/eco"
+
+[files]
+synth = "build/synth/mle_tile/mle_tile.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mle_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mle_tile_shift.sdc"]
+
+# the top's SRAM, which the testbench around the tile simulates from the kit's model
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# bus hops across the tile, split as the constraints derive them
+[[timing.port]]
+name = ["wb_in_*", "rb_in_*", "scan_in*"]
+input_ns = [0.2, 4.95]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["wb_out_*", "rb_out_*", "scan_out*"]
+output_ns = [-0.15, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# configuration ring
+[[timing.port]]
+name = ["ring_in*", "scan_ring_in"]
+input_ns = [0.2, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_out*", "scan_ring_out"]
+output_ns = [-0.15, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# clocks, resets and test controls
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties the scan outputs low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through mle_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset ports straight to the registers, so that scan controls the reset"
+
+# apply handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.u_handshake_ring.req", "u_settings.u_handshake_compute.ack"]
+reason = "request and acknowledge of the four-phase apply handshake, each through a two-stage mle_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.hold_settings", "u_settings.hold_apply"]
+reason = "held settings, loaded only while the request is low and copied when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.snapshot_*"]
+reason = "snapshots, loaded before the acknowledge rises and taken when the synchronized acknowledge rises"
+
+# the select shifts down a place per tile, so its top bit leaves the tile low
+[[allow]]
+what = "constant_output"
+names = ["wb_out_sel[3]"]
+reason = "the window-bus select is shifted down one place through the tile, and the top bit is the zero shifted in"
+
