@@ -479,12 +479,13 @@ so no hop may take two cycles.
 Size
 ----
 
-The first synthesis decides the sizes. A tile synthesizes to 130,971 cells
-with 16,890 registers and 1.89 mm2 of cells before scan, and the top to
-9,905 cells with 3,231 registers besides its sixteen SRAMs. After scan,
+The first synthesis decides the sizes. A tile synthesizes to 130,840 cells
+(run 003) with 16,890 registers and 1.89 mm2 of cells before scan, and the
+top to 9,905 cells with 3,231 registers besides its sixteen SRAMs, so the
+block holds about 533,000 synthesized cells against the 138,000 first
+estimated. The tile's planned size is therefore 131,000 cells. After scan,
 the clock trees and repair the block holds 507,295 cells at all levels
-(sign-off's count in run 003), against the 138,000 first estimated, and a
-tile holds 124,512 logic cells, buffers and ties aside.
+(sign-off's count in run 003, which leaves out buffers and ties).
 The difference lies in the registers: each tile keeps three slots' edge
 tables (2,268 bits), the pixel buffer (1,568 bits), the settings in three
 copies (1,536 bits), the solver's register files and the multiplier
@@ -494,36 +495,82 @@ pipelines, where the first estimate assumed about 4,500 registers a tile.
 Floorplan
 ---------
 
-The tile's outline follows from its cells. Scan flops add 14.5 um2 to each of
-16,890 registers, the clock tree and repair add about 7%, and 68%
-utilization then asks for a core of 3.36 mm2, 1,516.32 um wide and 2,215.08
-um tall (586 rows), in a die of 1,522.08 x 2,222.64 um. The bus pins stand on
-Metal3 on the west and east edges, each east pin at the height of its west
-pin, so every bus crosses a tile and a channel as straight wires. The clock,
-reset and test pins stand on the north edge. The bus registers sit right
-behind the west pins. Signals route on Metal2 to Metal4.
+Tile
+~~~~
 
-The top is a west-to-east row. The west region holds the sixteen SRAMs in two
-columns of four facing pairs, the upper macro R0 and the lower MX so that
-both pin edges face the channel between them, with each pair row one bank.
-The input registers of each macro stand in its bank's channel. A strip east
-of the memories, toward ``u_tile_0``, holds each bank's read registers level
-with the bank, the ingress, the dispatcher and the window-bus register. The
-memories block Metal1 to Metal4, so that strip is the main upright passage
-between the banks.
-The four tiles follow in a row with channels of 14.88 um, then the east
-region of 90.24 um with the collector. A north corridor of 41.58 um runs the
-full length above the tiles and carries the clock trunk and the reset and
-test fan-out to the tiles' north pins. The die is 7,338.24 x 2,271.78 um,
-3.23 times as long as tall. The ring pins stand level with the
-tiles' ring pins.
+The tile's outline follows from its cells. Run 003 placed and routed 2.23
+mm2 of cells (scan flops, clock tree and repair included), and 68%
+utilization asks for a core of 3.28 mm2. The height stays at 2,215.08 um
+(586 rows), because the bus pins' heights are fixed by the rows and the
+top's row, and the core is 1,480.32 um wide (3,084 sites). The die is
+1,486.08 x 2,222.64 um (3.30 mm2).
 
-The top's utilization counts its cells and SRAMs over the west and east
-regions, because the corridor and the channels carry only wiring and the
-clock trunk. With the tile's height the west region is 2,272 um tall while
-the SRAM stack needs about 1,300 um, so the regions are about 40% full
-against the 62% target. Holding 62% would need a die of about 5.7:1, which
-breaks the row's 3:1 aspect, and the miss is listed as open.
+The bus pins stand on Metal3 on the west and east edges, each east pin at
+the height of its west pin, so every bus crosses a tile and a channel as
+straight wires. The clock, reset and test pins stand on the north edge. The
+bus registers sit right behind the west pins. Signals route on Metal2 to
+Metal4.
+
+Top
+~~~
+
+The top is a west-to-east row: the west region with the SRAMs and the
+feeder, the four tiles with channels of 14.88 um, and the east region of
+86.4 um with the collector. A north corridor of 41.58 um runs the full
+length above the tiles and carries the clock trunk and the reset and test
+fan-out to the tiles' north pins. The top's utilization counts its cells and
+SRAMs over the west and east regions, because the corridor and the channels
+carry only wiring and the clock trunk.
+
+The regions take the tile's height below the corridor, 2,222.64 um. They
+hold the sixteen SRAMs (0.79 mm2) and about 0.31 mm2 of the top's cells
+(run 003), 1.10 mm2 in all, so 62% asks for 1.78 mm2, or regions about 800
+um wide together. The east region is 86.4 um wide and the west region 708
+um, which gives 62.4% at run 003's content and leaves room for the buffers
+that the turned memories' outputs need. The die is 3.84 + 708 + 4 x 14.88
++ 4 x 1,486.08 + 86.4 + 3.84 = 6,805.92 um wide and 2,271.78 um tall
+(15.46 mm2), 3.0 times as long as tall.
+
+A west region 708 um wide cannot hold two columns of 416.64 um macros side
+by side, and one column of eight facing pairs would leave pin channels of
+about 37 um. Each such channel would carry about 138 wires (the inputs and
+read data of two macros) through its east mouth on Metal3 and Metal5 alone,
+about 80% of those tracks before the router's reserve. The macros are
+therefore turned upright (the macro's LEF allows R90). Each bank is a column
+of four macros, slice 0 at the south, 118.78 um wide and 1,679 um tall with
+4.2 um between macros. Banks 0 and 1 face each other across a 44 um pin
+channel, with bank 0 turned R90 (pins east) and bank 1 mirrored and turned
+(MXR90, pins west), and banks 2 and 3 likewise. The mirror keeps each pin
+at the same height in all four banks. The columns stand 10 um from the west edge, the two
+pairs 4.8 um apart. A strip about 125 um wide east of the memories runs the
+full height of the region.
+
+The stack is centred on the tiles' window bus pins. The input registers and
+tie cells of each macro stand in its pin channel, beside its pins, at about
+38% density (two macros' 42 registers a slice over 416 um, since ``A_REN``
+is the inverse of ``A_WEN``). The macros have a halo of 2 um, so the 4.2 um
+and 4.8 um gaps between them hold no rows. The memories
+block Metal1 to Metal4 and leave Metal5 free, so the bank signals reach the
+channels, and the read data leave them, on Metal5 across the columns. Every
+pin edge is 416 um long and open to those wires along its whole length. The
+read registers of each slice stand in the strip level with the slice, 449
+um east of the farthest pin edge. That wire is more than the 64 fF that a
+macro output may drive, so the read data of banks 0 and 1 are buffered on
+the way. Write data bit n goes to the same pin of the same slice in all
+four banks, at one height. About 60% of the Metal5 tracks over a macro are
+taken by the via stacks on its supply pins, which leaves about 345 a slice
+against about 175 wanted over bank 3. The ingress,
+the dispatcher and the window bus register share the strip, and the rest of
+the feeder fills the band north of the stack. The window link enters on the
+west edge south of the stack, the ring and scan inputs north of it, and the
+clocks, resets and test inputs in the corridor.
+
+The memory clock comes from a driver in each bank's channel, halfway up the
+column, fed by one driver in the strip at the same height, which hangs from
+the trunk node chosen after the tree (see Clocks).
+
+The tile routes signals on Metal2 to Metal4 and the top on Metal2 to
+Metal5.
 
 Clocks
 ------
@@ -535,9 +582,11 @@ clock pins, the feeder and the collector, with trim buffers so that the
 registers of the feeder, the tiles and the collector are clocked within a few
 tens of picoseconds of each other. The SRAMs take their clock from the
 feeder's branch at a node chosen after the tree, so that they run at least
-0.8 ns early at the slow corner and 0.5 ns early at the fast corner (1.67 ns
-and 0.56 ns in run 003). That covers the macros' input hold and gives the
-read path time. Every SRAM input comes from a register beside its macro.
+1.2 ns early at the slow corner and 0.5 ns early at the fast corner (1.67 ns
+and 0.56 ns in run 003). The macros' input hold time is about 1.0 ns at the
+slow corner and 0.4 ns at the fast one, and the early clock also gives the
+5.3 ns read its time. The fast bound binds, and gives about 1.6 ns at the
+slow corner. Every SRAM input comes from a register beside its macro.
 
 ``scan_en`` is constant in both sign-off modes and must settle within one
 40 ns shift cycle. The flow alone bounds its paths by a maximum delay of
@@ -551,8 +600,11 @@ The tile's grid is Metal1 rails, Metal4 straps 2.0 um wide at a 40.32 um
 pitch and Metal5 straps 4.0 um wide at a 30.24 um pitch, and the Metal5
 straps are the tile's supply pins. The top adds TopMetal1 (vertical) and
 TopMetal2 (horizontal) straps 2.2 um wide at a 75.6 um pitch. TopMetal1
-lands on the tiles' Metal5 pins, and on Metal5 macro grids that cross the
-SRAMs' upright Metal4 supply pins. The static IR-drop limit of 3% per rail
+lands on the tiles' Metal5 pins. The SRAMs stand turned, so their Metal4
+supply pins run east to west, and TopMetal1 lands on them directly through
+via stacks. Each macro is 118.78 um wide against the 75.6 um pitch, so at
+least one strap of each supply crosses every macro, over pins that run the
+macro's full width. The static IR-drop limit of 3% per rail
 is split 2% in the tile and 1% in the top, because the drops add.
 
 RTL freeze
@@ -560,6 +612,6 @@ RTL freeze
 
 The RTL is frozen at commit 818ffee. Every later RTL change needs a reason
 from a report, a review or a failing test, named in its commit. The die of
-the tile is 1,522.08 x 2,222.64 um with a core of 1,516.32 x 2,215.08 um at
-66.4% utilization, and the die of the top is 7,338.24 x 2,271.78 um with a
-core of 7,330.56 x 2,264.22 um.
+the tile is 1,486.08 x 2,222.64 um with a core of 1,480.32 x 2,215.08 um, and
+the die of the top is 6,805.92 x 2,271.78 um with a core of 6,798.24 x
+2,264.22 um, as derived under Floorplan.

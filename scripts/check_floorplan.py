@@ -10,7 +10,7 @@ TILE_UTILIZATION = 0.68
 TOP_UTILIZATION = 0.62
 PLACED_MARGIN = (0.10, 0.02)
 TILE_CHANNEL_MAX = 15.0
-SRAM_CHANNEL_MIN = 80.0
+SRAM_CHANNEL_MIN = 40.0
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 CHAINS = [str(chain) for chain in range(16)] + ["ring"]
 NORTH_PINS = {"clk", "rst_n", "ring_clk", "ring_rst_n", "scan_en", "test_mode"}
@@ -357,14 +357,16 @@ def check_top(design, masters, settings, tile_lef, failures):
         box = cell_box(component, masters)
         failures.check(inside(box[:2], west_region) and inside(box[2:], west_region),
                        "memory %s lies outside the west region" % unescape(name))
-        upper = index % 2 == 1
-        failures.check(component["orient"] == ("N" if upper else "FS"),
+        # banks are columns, the even ones turned with pins east and the odd ones
+        # mirrored and turned with pins west
+        bank = index // 4
+        failures.check(component["orient"] == ("W" if bank % 2 == 0 else "FW"),
                        "memory %s stands in %s" % (unescape(name), component["orient"]))
-        if upper:
-            lower = components[srams[index - 1]]
-            channel = component["origin"][1] - lower["origin"][1] - sram_height
-            failures.check(channel >= SRAM_CHANNEL_MIN and lower["origin"][0] == component["origin"][0],
-                           "memory pair of %s faces across %.1f um" % (unescape(name), channel))
+        if bank % 2 == 1:
+            facing = components[srams[index - 4]]
+            channel = box[0] - cell_box(facing, masters)[2]
+            failures.check(channel >= SRAM_CHANNEL_MIN and facing["origin"][1] == component["origin"][1],
+                           "memory %s faces its pair across %.1f um" % (unescape(name), channel))
 
     cells = std_cells(design, masters)
     area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in cells.values())

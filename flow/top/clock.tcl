@@ -77,20 +77,24 @@ foreach iterm $collector_loads {
   $iterm connect $collector_tap
 }
 
-# memories: a driver in each bank's channel, chained down the gap between the
-# columns, hung on the root until the tree is built and the node is chosen
-lassign [layout_sram_place 0 0] column_left
-lassign [layout_sram_place 0 2] column_right
-set sram_width [layout_um [[layout_master RM_IHPSG13_1P_256x32_c2_bm_bist] getWidth]]
-set gap [expr {($column_left + $sram_width + $column_right) / 2}]
-set net [trunk_buffer clk_memories $gap $y $root]
+# memories: a driver for each bank in its pin channel, halfway up the
+# column, fed from a driver in the strip level with it, which hangs from one
+# in the corridor. That one is left on the root until the tree is built and
+# the trunk node that gives the memories their early clock is chosen.
 set srams [layout_srams]
-for {set bank 3} {$bank >= 0} {incr bank -1} {
-  lassign [layout_sram_channel $bank] left bottom right top
-  set channel_rows [trunk_rows $bottom $top [expr {$gap - 10.0}] [expr {$gap + 10.0}]]
-  set net [trunk_buffer clk_bank_$bank $gap [lindex $channel_rows [expr {[llength $channel_rows] / 2}]] $net]
+lassign [layout_sram_stack] stack_bottom stack_top
+set stack_middle [expr {($stack_bottom + $stack_top) / 2}]
+lassign [layout_sram_strip] strip_left
+set net [trunk_buffer clk_memories [expr {$strip_left + 2.0}] $y $root]
+set strip_rows [trunk_rows [expr {$stack_middle - 20.0}] [expr {$stack_middle + 20.0}] $strip_left [expr {$strip_left + 4.0}]]
+set net [trunk_buffer clk_memories_stack [expr {$strip_left + 2.0}] [lindex $strip_rows 0] $net]
+for {set bank 0} {$bank < 4} {incr bank} {
+  lassign [layout_sram_channel [expr {$bank / 2}]] left bottom right top
+  set x [expr {$bank % 2 == 0 ? $left + 6.0 : $right - 6.0}]
+  set channel_rows [trunk_rows $bottom $top [expr {$x - 1.0}] [expr {$x + 1.0}]]
+  set driver [trunk_buffer clk_bank_$bank $x [lindex $channel_rows [expr {[llength $channel_rows] / 2}]] $net]
   foreach sram [lrange $srams [expr {4 * $bank}] [expr {4 * $bank + 3}]] {
-    [$sram findITerm A_CLK] connect $net
+    [$sram findITerm A_CLK] connect $driver
   }
 }
 if {[llength $sram_loads] != 16} {

@@ -19,23 +19,22 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(TILE_VIEWS_DIR)/mle_tile.g
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 
 # floorplan
-export DIE_AREA = 0 0 7338.24 2271.78
-export CORE_AREA = 3.84 3.78 7334.4 2268.0
+export DIE_AREA = 0 0 6805.92 2271.78
+export CORE_AREA = 3.84 3.78 6802.08 2268.0
 export TILE_CHANNEL = 14.88
 export EAST_REGION = 90.24
 export CORRIDOR = 41.58
-export SRAM_CHANNEL = 80
-export SRAM_PAIR_GAP = 30
-export SRAM_COLUMN_GAP = 40.32
+export SRAM_CHANNEL = 44
+export SRAM_COLUMN_GAP = 4.8
+export SRAM_STACK_GAP = 4.2
 export SRAM_WEST_MARGIN = 10
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/scan_enable.tcl
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# every upright wire between the memory banks runs beside the memories, most
-# in the strip east of them, and every wire out of a bank through the mouth of
-# its channel. The cells there are sparse, so the layers are given over to wires.
+# the memories' inputs and read data cross the columns on Metal5, and the
+# cells between them are sparse, so the layers are given over to wires.
 export METAL2_ADJUSTMENT = 0.05
 export METAL3_ADJUSTMENT = 0.4
 export UPPER_ADJUSTMENT = 0.0
@@ -61,9 +60,10 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export CLOCK_BUFFER = sg13g2_buf_8
 export CLOCK_TRIM_BUFFER = sg13g2_buf_2
 export CLOCK_SEGMENT = 400
-# the memories' clock leads the registers by enough for their 5.5 ns read at
-# the slow corner and for their 0.34 ns input hold time at the fast one
-export MEMORY_CLOCK_EARLY = 0.8
+# the memories' clock leads the registers by enough for their 5.5 ns read and
+# their 1.0 ns input hold time at the slow corner, and for their 0.4 ns input
+# hold time at the fast one
+export MEMORY_CLOCK_EARLY = 1.2
 export MEMORY_HOLD_EARLY = 0.5
 export TILE_CLOCK_LATENCY = 2.1
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -72,43 +72,71 @@ proc layout_east_region {} {
 
 # memories
 
-# two columns of four facing pairs against the west edge, one pair row a bank.
-# the lower macro of a pair is mirrored, so both pin edges face the channel.
-proc layout_sram_place {bank slice} {
+proc layout_sram_size {} {
   set master [layout_master RM_IHPSG13_1P_256x32_c2_bm_bist]
-  set width [layout_um [$master getWidth]]
-  set height [layout_um [$master getHeight]]
-  lassign [layout_west_region] left bottom right top
-  set pair [expr {2 * $height + $::env(SRAM_CHANNEL)}]
-  set stack [expr {4 * $pair + 3 * $::env(SRAM_PAIR_GAP)}]
-  set stack_bottom [expr {$bottom + ($top - $bottom - $stack) / 2}]
-  set column [expr {$slice / 2}]
-  set x [layout_snap [expr {$left + $::env(SRAM_WEST_MARGIN) + $column * ($width + $::env(SRAM_COLUMN_GAP))}] 0.48]
-  set y [layout_snap [expr {$stack_bottom + $bank * ($pair + $::env(SRAM_PAIR_GAP))}] 0.42]
-  if {$slice % 2 == 0} {
-    return [list $x $y MX]
+  return [list [layout_um [$master getWidth]] [layout_um [$master getHeight]]]
+}
+
+# each bank is a column of four macros turned upright, slice 0 at the south.
+# banks 0 and 1 face each other across one pin channel and banks 2 and 3
+# across another, so the macros of the even banks are turned R90 (pins east)
+# and those of the odd banks MXR90 (pins west), which keeps every pin at the
+# same height in all four banks. The stack is centred on the tile's window
+# bus pins, which its read data feeds.
+proc layout_sram_columns {} {
+  lassign [layout_sram_size] length depth
+  lassign [layout_west_region] left
+  set x [expr {$left + $::env(SRAM_WEST_MARGIN)}]
+  set columns {}
+  foreach step [list $::env(SRAM_CHANNEL) $::env(SRAM_COLUMN_GAP) $::env(SRAM_CHANNEL) 0] {
+    lappend columns [layout_snap $x 0.48]
+    set x [expr {[lindex $columns end] + $depth + $step}]
   }
-  # the upper macro rounds up, so the channel keeps at least its width
-  set y [expr {ceil(($y + $height + $::env(SRAM_CHANNEL)) / 0.42 - 1e-6) * 0.42}]
-  return [list $x $y R0]
+  return $columns
 }
 
-# the channel of a bank, between the pin edges of its pair.
-proc layout_sram_channel {bank} {
-  set master [layout_master RM_IHPSG13_1P_256x32_c2_bm_bist]
-  set width [layout_um [$master getWidth]]
-  set height [layout_um [$master getHeight]]
-  lassign [layout_sram_place $bank 0] x lower
-  lassign [layout_sram_place $bank 1] x upper
-  return [list $x [expr {$lower + $height}] [expr {$x + 2 * $width + $::env(SRAM_COLUMN_GAP)}] $upper]
-}
-
-# the strip of the west region east of the memory columns, which alone
-# joins the banks upright, since the memories block Metal1 to Metal4.
-proc layout_sram_strip {} {
+proc layout_sram_stack {} {
+  lassign [layout_sram_size] length depth
   lassign [layout_west_region] left bottom right top
-  lassign [layout_sram_channel 0] channel_left channel_bottom channel_right
-  return [list [expr {$channel_right + $::env(SRAM_COLUMN_GAP) / 2}] $bottom $right $top]
+  set height [expr {4 * $length + 3 * $::env(SRAM_STACK_GAP)}]
+  set pins {}
+  lassign [layout_tile_origin 0] tile_x tile_y
+  foreach mterm [[layout_master mle_tile] getMTerms] {
+    if {[string match {wb_in_data*} [$mterm getName]]} {
+      set box [$mterm getBBox]
+      lappend pins [expr {$tile_y + [layout_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
+  set bottom [expr {max($bottom + $::env(SRAM_WEST_MARGIN), min($centre - $height / 2, $top - $::env(SRAM_WEST_MARGIN) - $height))}]
+  return [list [layout_snap $bottom 0.42] [expr {[layout_snap $bottom 0.42] + $height}]]
+}
+
+proc layout_sram_place {bank slice} {
+  lassign [layout_sram_size] length depth
+  lassign [layout_sram_stack] stack_bottom
+  set x [lindex [layout_sram_columns] $bank]
+  set y [layout_snap [expr {$stack_bottom + $slice * ($length + $::env(SRAM_STACK_GAP))}] 0.42]
+  return [list $x $y [expr {$bank % 2 == 0 ? "R90" : "MXR90"}]]
+}
+
+# the pin channel of a pair of banks, between their facing pin edges.
+proc layout_sram_channel {pair} {
+  lassign [layout_sram_size] length depth
+  lassign [layout_sram_stack] bottom top
+  set columns [layout_sram_columns]
+  return [list [expr {[lindex $columns [expr {2 * $pair}]] + $depth}] $bottom [lindex $columns [expr {2 * $pair + 1}]] $top]
+}
+
+# the strip of the west region east of the memories, which holds the read
+# registers, the ingress, the dispatcher and the window bus register. The
+# memories block Metal1 to Metal4, so their inputs and read data cross over
+# them on Metal5.
+proc layout_sram_strip {} {
+  lassign [layout_sram_size] length depth
+  lassign [layout_west_region] left bottom right top
+  set east [expr {[lindex [layout_sram_columns] 3] + $depth}]
+  return [list [expr {$east + $::env(SRAM_COLUMN_GAP)}] $bottom $right $top]
 }
 
 # dictionary order compares the numbers in the names, so banks come in order

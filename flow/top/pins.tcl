@@ -12,10 +12,9 @@ proc place_west {names bottom pitch} {
   }
 }
 
-# pins of one group are spread over the middle of a channel of the memory stack.
-proc place_in_channel {names bank} {
-  lassign [layout_sram_channel $bank] left bottom right top
-  set pitch [expr {max(0.84, [layout_snap [expr {($top - $bottom - 10.0) / [llength $names]}] 0.42])}]
+# pins of one group are spread over the middle of a band of the west edge
+proc place_in_band {names bottom top} {
+  set pitch [expr {max(0.84, min(5.04, [layout_snap [expr {($top - $bottom - 10.0) / [llength $names]}] 0.42]))}]
   set span [expr {$pitch * ([llength $names] - 1)}]
   place_west $names [expr {($bottom + $top - $span) / 2}] $pitch
 }
@@ -24,22 +23,12 @@ proc place_in_channel {names bank} {
 lassign [layout_corridor] left bottom right top
 place_west {clk ring_clk rst_n ring_rst_n scan_en test_mode} [expr {$bottom + 5.04}] 5.04
 
-# window link, ring and scan inputs through the memory channels, the ring in
-# the top one, near the height of the tiles' ring pins
-set link [concat win_valid win_first [bus_ports win_data*] win_credit]
-set ring [concat [bus_ports ring_in*] scan_ring_in]
-for {set bank 0} {$bank < 4} {incr bank} {
-  set scan {}
-  for {set chain [expr {4 * $bank}]} {$chain < 4 * $bank + 4} {incr chain} {
-    lappend scan "scan_in\[$chain\]"
-  }
-  switch $bank {
-    2 {set names [concat $link $scan]}
-    3 {set names [concat $ring $scan]}
-    default {set names $scan}
-  }
-  place_in_channel $names $bank
-}
+# the window link enters south of the memory stack, toward the ingress, and
+# the ring and scan inputs north of it, toward the tiles' ring pins
+lassign [layout_west_region] west_left west_bottom west_right west_top
+lassign [layout_sram_stack] stack_bottom stack_top
+place_in_band [concat win_valid win_first [bus_ports win_data*] win_credit] $west_bottom $stack_bottom
+place_in_band [concat [bus_ports ring_in*] scan_ring_in [bus_ports scan_in*]] $stack_top $west_top
 
 lassign [layout_die] die_left die_bottom die_right die_top
 

@@ -7,9 +7,44 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# the side halo clears the rows out of the channels between tiles and
-# between the memory columns, and the short one keeps them close to the pin edges.
-cut_rows -halo_width_x $::env(TILE_CHANNEL) -halo_width_y 4.0
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
+# the channels west of and between the tiles carry only straight wires, so
+# their rows are cut out below the corridor.
+proc clear_rows {left right top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set left [expr {round($left * $dbu)}]
+  set right [expr {round($right * $dbu)}]
+  set top [expr {round($top * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMin] >= $top} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites_west [expr {($left - [$box xMin]) / $width}]
+    set east [expr {int(ceil(($right - $x) / double($width))) * $width + $x}]
+    set sites_east [expr {([$box xMax] - $east) / $width}]
+    odb::dbRow_destroy $row
+    if {$sites_west > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $sites_west $width
+    }
+    if {$sites_east > 0} {
+      odb::dbRow_create $block ${name}_east $site $east $y $orient HORIZONTAL $sites_east $width
+    }
+  }
+}
+lassign [layout_tile_size] tile_width tile_height
+for {set tile 0} {$tile < 4} {incr tile} {
+  lassign [layout_tile_origin $tile] x y
+  clear_rows [expr {$x - $::env(TILE_CHANNEL)}] [expr {$x + $tile_width + ($tile == 3 ? 0 : $::env(TILE_CHANNEL))}] \
+    [expr {$y + $tile_height + 2.0}]
+}
 
 # the corridor over the tiles carries the clock trunk and the reset and test
 # buffers only, so the placer keeps the logic out of it.
@@ -90,25 +125,25 @@ proc collector_cells {} {
 
 region_create collector INCLUSIVE [layout_east_region] [collector_cells]
 
-# each memory's input registers stand in the channel of its bank, beside the
-# pins that they drive
-for {set bank 0} {$bank < 4} {incr bank} {
-  region_create bank_$bank INCLUSIVE [layout_sram_channel $bank] [region_cells "u_bank_$bank.*.u_sram.macro_*"]
+# each memory's input registers and tie cells stand in the pin channel of
+# its pair of banks, beside the pins that they drive
+for {set pair 0} {$pair < 2} {incr pair} {
+  set cells {}
+  foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    lappend cells {*}[region_cells "u_bank_$bank.*.u_sram.macro_*"] {*}[region_cells "u_bank_$bank.*.u_sram.u_macro_*"]
+  }
+  region_create channel_$pair INCLUSIVE [layout_sram_channel $pair] $cells
 }
 
-# the read registers, the dispatcher and the ingress stand in the strip east
-# of the memories, so that the read multiplexers and the write words cross
-# between banks there. Left to the placer, they sit in the channels and their
-# wires crowd the narrow gaps beside the memory columns. The read registers
-# of a bank stay level with its pair of rows, or the placer gathers all of
-# them near the window bus pins and the strip overflows.
+# the read registers of a slice stand in the strip level with the slice,
+# since its macros in every bank lie at that height and the read multiplexer
+# joins them there.
 lassign [layout_sram_strip] strip_left strip_bottom strip_right strip_top
-set sram_height [layout_um [[layout_master RM_IHPSG13_1P_256x32_c2_bm_bist] getHeight]]
-for {set bank 0} {$bank < 4} {incr bank} {
-  lassign [layout_sram_channel $bank] left bottom right top
-  region_create read_$bank INCLUSIVE \
-    [list $strip_left [expr {$bottom - $sram_height}] $strip_right [expr {$top + $sram_height}]] \
-    [region_cells "u_bank_$bank.*.u_sram.rdata*"]
+lassign [layout_sram_size] sram_length
+for {set slice 0} {$slice < 4} {incr slice} {
+  lassign [layout_sram_place 0 $slice] x y
+  region_create read_$slice INCLUSIVE [list $strip_left $y $strip_right [expr {$y + $sram_length}]] \
+    [region_cells "u_bank_*.g_sram*$slice*.u_sram.rdata*"]
 }
 region_create dispatch INCLUSIVE [layout_sram_strip] [concat [region_cells "u_dispatch.*"] [region_cells "u_ingress.*"]]
 

@@ -41,9 +41,37 @@ proc stitch_chain {list chain west east scan_in scan_out} {
   scan_list_add $list $chain $names
 }
 
+# keeping a synchronizer's stages together can lengthen one chain and
+# shorten another, so the tail flops of the longest west parts move to the
+# shortest until the chains differ by one flop at most.
+proc balance_chains {west east} {
+  for {set round 0} {$round < 64} {incr round} {
+    set lengths [lmap part_west $west part_east $east {expr {[llength $part_west] + [llength $part_east]}}]
+    set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+    set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+    if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} {
+      break
+    }
+    set chain [lindex $west $longest]
+    set tail [expr {[llength $chain] - 1}]
+    while {$tail > 0 && ([string match *meta* [[lindex $chain $tail] getName]]
+                         || [string match *meta* [[lindex $chain [expr {$tail - 1}]] getName]])} {
+      incr tail -1
+    }
+    if {$tail <= 0} {
+      break
+    }
+    set moved [lindex $chain $tail]
+    lset west $longest [lreplace $chain $tail $tail]
+    lset west $shortest [concat [lindex $west $shortest] [list $moved]]
+  }
+  return $west
+}
+
 lassign [split_sides [dict get $domains clk] $middle] west east
 set west_chains [scan_keep_synchronizers [lmap band [scan_bands $west 16] {scan_order_band $band}]]
 set east_chains [scan_keep_synchronizers [lmap band [scan_bands $east 16] {scan_order_band $band}]]
+set west_chains [balance_chains $west_chains $east_chains]
 for {set chain 0} {$chain < 16} {incr chain} {
   stitch_chain $list $chain [lindex $west_chains $chain] [lindex $east_chains $chain] \
     "scan_in\[$chain\]" "scan_out\[$chain\]"
