@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, and a
 second set of cases was worked through it later. Each row gives the case that
 failed on the plan, its severity, the fix now in the specification and the
-test or run that covers it. Rows R1 to R11 come from the first review and S1
-to S4 from the second.
+test or run that covers it. Rows R1 to R11 come from the first review, S1
+to S4 from the second, and F1 to F12 from the review of the outlines for 68%
+and 62% (tile 1,486.08 um wide, the top's memories turned into columns).
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,83 @@ to S4 from the second.
      - Each tile reports ``busy`` and ``done``. The host clears ``pause``
        only when every tile reports its apply finished.
      - run ``apply`` (back-to-back apply and resume flits)
+   * - F1
+     - The rows in a 44 um pin channel are cut off by the macros on both
+       sides and reach the grid only through TopMetal1 straps above them.
+       At a 75.6 um pitch no strap offset puts both supplies into both
+       channels, so one rail of each channel floats.
+     - high
+     - TopMetal1 at a 25.2 um pitch, so every channel holds a strap of each
+       supply (specification, Power grid).
+     - run 004, sign-off ``grid`` at the top
+   * - F2
+     - Turned, ``VDD!`` covers only the 38.8 um next to the pin edge (but for
+       four full-width pins) and ``VDDARRAY!`` the 73.3 um beyond it. At a
+       75.6 um pitch some offsets leave a bank's ``VDDARRAY!`` without a
+       strap.
+     - high
+     - The 25.2 um pitch crosses both bands of every macro. The three pin
+       names are joined to the supplies by name.
+     - run 004, sign-off ``grid`` and ``lvs`` at the top
+   * - F3
+     - The west region's width was stated as 797 - 86.4 = 708 um.
+     - medium
+     - The derivation gives the sum and the resulting 62.4%.
+     - run 004, own ``utilization`` check
+   * - F4
+     - R90 and R270 put pin n at heights x and 416.64 - x, so write bit n
+       lands 410 um apart in the two banks of a channel.
+     - medium
+     - The odd banks are mirrored and turned (MXR90), which puts every pin
+       at one height in all four banks.
+     - run 004, floorplan check of the orientations
+   * - F5
+     - The read data of the farthest bank run 449 um, not about 410, and
+       that wire exceeds the 64 fF that a macro output may drive.
+     - medium
+     - The figure is corrected and the outputs are buffered by the flow.
+     - run 004, sign-off ``electrical`` and ``slack`` at the top
+   * - F6
+     - A 0.8 ns early memory clock does not cover the macros' 1.0 ns input
+       hold time at the slow corner.
+     - medium
+     - The slow bound is 1.2 ns. The fast bound of 0.5 ns binds and gives
+       1.65 ns at the slow corner.
+     - run 004, sign-off ``slack`` (hold at both corners)
+   * - F7
+     - The RTL freeze section still gave the old outlines, which break both
+       die goals.
+     - medium
+     - The section gives the new outlines.
+     - sign-off ``goals`` at both levels
+   * - F8
+     - No halo is stated, and a 4.2 um gap between macros could hold a row
+       whose cells have no way out.
+     - low
+     - A 2 um halo, which leaves no row in the 4.2 um and 4.8 um gaps.
+     - run 004, floorplan check (no cell on a macro)
+   * - F9
+     - Metal5 over a macro is not free: the via stacks on its supply pins
+       take about 60% of its tracks.
+     - low
+     - The budget is given: about 345 tracks a slice against about 175
+       wanted.
+     - run 004, global route with no overflow
+   * - F10
+     - The signal layers of the top were not stated.
+     - low
+     - The tile routes on Metal2 to Metal4 and the top on Metal2 to Metal5.
+     - floorplan check (routing layers)
+   * - F11
+     - 3,084 sites give run 003's cells 68.0% with no margin for more repair
+       in the narrower tile.
+     - low
+     - None. The routed tile measures 68.2%, within the check's two points.
+     - run 004, own ``utilization`` check
+   * - F12
+     - Every macro input is said to come from a register, but only 42 of
+       43 inputs have one.
+     - low
+     - ``A_REN`` is the inverse of the registered ``A_WEN``, which the
+       specification now says.
+     - run ``workload`` (reads and writes through the macro's model)
