@@ -21,6 +21,7 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 .PHONY: synth lint bench model equiv equiv-tile equiv-top signoff ci
 

@@ -1,73 +1,465 @@
 Integration notes
 =================
 
-Trachyte-MLE is delivered as one hard macro, ``mle_top``, with its GDS, LEF,
-Liberty for the slow, typical and fast corners, the final netlist, SPEF and
-the SDC of each mode. The four tiles are inside it and need no separate
-handling at the chip level. The block's ports and protocols are specified in
-``interface.rst``.
+Trachyte-MLE is delivered to the chip as one hard macro, ``mle_top``, in IHP
+SG13G2. The four fitting tiles (``mle_tile``) and the sixteen SRAMs are
+inside it and need no handling at the chip level, though the views of both
+levels are delivered. The block's ports, registers and protocols are
+specified in ``interface.rst``, and the block is not signed off yet (see the
+README).
 
-Placement in the chip
----------------------
+Figures taken from a layout name the run that made it. The present figures
+come from the layouts of run 003 (``runs/003_final_signoff.rst``). The pin
+and supply tables are generated from the block's abstract by
+``make pin-table`` and are refreshed with the layout.
 
-The outline is a west-to-east row about three times as long as tall. The
-window link, the credit output, both clocks, both resets, the ring input and
-the scan inputs are on the west edge, so the block should stand with its
-west edge toward the ROI extractor. The results, the ring output and the
-scan outputs are on the east edge, toward the formatter. Signal pins are on
-Metal2 to Metal5. The block's supply is on TopMetal2 straps, which the chip
-grid joins from above; nothing inside the block reaches above TopMetal2.
+Placement
+---------
 
-Clocks and resets
------------------
+The outline is a west-to-east row. The window link, the credit, both clocks,
+both resets, the test inputs and the ring and scan inputs are on the west
+edge, so the block stands with its west edge toward the ROI extractor. The
+results and the ring and scan outputs are on the east edge, toward the
+formatter. The block is characterized as built, without rotation or mirror.
 
-``clk`` must arrive at the pin at 155 MHz or slower, and ``ring_clk`` at
-25 MHz or slower, with no phase relation between them. Port budgets assume
-the extractor adjacent on the west (2.9 ns of the period outside the block
-for the link and the credit) and the formatter farther east (3.2 ns for the
-results). Both budgets count from the mean clock arrival at the block's
-registers, so the chip's clock tree should deliver ``clk`` to the pin with
-the block's published insertion delay taken into account.
+=======================  ===================================================
+item                     value
+=======================  ===================================================
+outline                  7,338.24 x 2,271.78 um (run 003)
+core                     3.84 um inside the west and east edges, 3.78 um
+                         inside the south and north edges
+signal pins              261, on Metal3, 0.2 um wide and 1 um deep at the
+                         outline
+supply pins              ``VDD`` and ``VSS``, straps on TopMetal1 and
+                         TopMetal2
+routing inside           signals on Metal2 to Metal5, supply straps on
+                         TopMetal1 and TopMetal2
+obstructions             the whole outline on Metal1 to TopMetal2
+halo                     2 um for the chip's cells, no chip wiring over the
+                         outline
+=======================  ===================================================
 
-``rst_n`` and ``ring_rst_n`` may be asserted at any time and are released
-inside the block through synchronizers. The ROI extractor's credit counter
-and partial window must be cleared by the same ``rst_n``, and its credit
-counter must be counting within 32 ``clk`` cycles of the rise of ``rst_n``,
-because the block raises its first credit no earlier than that.
+The chip must keep its own cells 2 um outside the outline, the halo that the
+block's own flow gives its macros. Because the abstract blocks every layer
+from Metal1 to TopMetal2 over the whole outline, the chip routes nothing
+across the block. Signal wires reach the pins on Metal3 from outside the west
+and east edges, and supply wires join the block's straps as described under
+Power. The pins carry their antenna areas in the LEF.
 
-Changing the settings
----------------------
+The pins by group are listed below, positions in um along the edge from the
+block's lower left corner (y on the west and east edges). Every pin is listed
+in ``pins.rst``.
 
-Settings are written over the ring and take effect by the apply handshake of
-each tile. Under traffic the host must set ``pause``, wait until the
-feeder's ``idle`` reads set (a refresh of the feeder and a read of its
-status), apply to every tile, and clear ``pause`` only when every tile reads
-``busy`` clear with ``done`` or ``refused``. Clearing ``pause`` earlier can
-leave a tile on its old settings while traffic runs.
+.. pin-groups-start
 
-Results
--------
+=============  ======  ====  ====  ======  ========  ===========  ======
+group          dir     bits  edge  layer   bit 0 at  last bit at  pitch
+=============  ======  ====  ====  ======  ========  ===========  ======
+clk            input   1     west  Metal3  2,231.46
+ring_clk       input   1     west  Metal3  2,236.50
+ring_in        input   44    west  Metal3  1,606.08  1,660.26     1.26
+ring_rst_n     input   1     west  Metal3  2,246.58
+rst_n          input   1     west  Metal3  2,241.54
+scan_en        input   1     west  Metal3  2,251.62
+scan_in        input   16    west  Metal3  567.42    1,666.56     17.64
+scan_ring_in   input   1     west  Metal3  1,661.52
+test_mode      input   1     west  Metal3  2,256.66
+win_data       input   64    west  Metal3  1,261.26  1,314.18     0.84
+win_first      input   1     west  Metal3  1,260.42
+win_valid      input   1     west  Metal3  1,259.58
+win_credit     output  1     west  Metal3  1,315.02
+res_data       output  64    east  Metal3  622.02    867.72       3.78
+res_first      output  1     east  Metal3  871.50
+res_valid      output  1     east  Metal3  875.28
+ring_out       output  44    east  Metal3  1,400.70  1,567.02     3.78
+scan_out       output  16    east  Metal3  77.70     2,152.92     139.86
+scan_ring_out  output  1     east  Metal3  1,570.80
+=============  ======  ====  ====  ======  ========  ===========  ======
 
-Fits leave in the order in which their windows arrived, each as six words,
-and the latency from a window's dispatch to its first word is the same for
-every window (3,282 cycles with two engines). The formatter can therefore
-stamp fits by frame on a fixed delay with no reorder buffer. The result port
-never stalls, so the formatter must take one word per cycle.
+.. pin-groups-end
 
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared out between the levels,
-2% inside each tile and 1% in the top's grid, because the drops add. The
-chip grid must keep its own drop to the block's supply straps small against
-this budget.
+``VDD`` (1.2 V) and ``VSS`` are the block's only supplies. Each is a set of
+TopMetal1 straps running north to south and TopMetal2 straps running west to
+east over the whole block, 2.2 um wide. The block's grid script places them
+at a pitch of 75.6 um for each supply, the first ``VSS`` strap 13.6 um from
+the core's lower left corner and each ``VDD`` strap half a pitch after a
+``VSS`` strap. The straps as built are listed below, centres in um from the
+block's lower left corner.
+
+.. supply-start
+
+===  =========  ==========  =====  =====  ========  ========  =====
+pin  layer      straps      width  pitch  first at  last at   count
+===  =========  ==========  =====  =====  ========  ========  =====
+VDD  TopMetal1  vertical    2.20   75.60  55.24     7,312.84  97
+VDD  TopMetal2  horizontal  2.20   75.60  55.18     2,247.58  30
+VSS  TopMetal1  vertical    2.20   75.60  17.44     7,275.04  97
+VSS  TopMetal2  horizontal  2.20   75.60  17.38     2,209.78  30
+===  =========  ==========  =====  =====  ========  ========  =====
+
+.. supply-end
+
+TopMetal2 is the kit's top layer, so the chip's grid cannot land on the block
+from above. It joins the block's straps on their own layers instead. Its
+TopMetal2 straps meet the block's TopMetal2 straps at the west and east edges
+at the same height and width, and its TopMetal1 straps meet the block's
+TopMetal1 straps at the north and south edges at the same offset and width.
+A chip grid that continues over the block must therefore use the block's
+pitch and offset on both layers. The tiles and the SRAMs are fed from the
+block's TopMetal1 straps inside the block.
+
+The static IR-drop limit of 3% per rail belongs to the block, with the
+supplies ideal at its pins. It is shared out between the levels, because
+their drops add. The chip's own drop to the block's straps is outside this
+budget and must be budgeted by the chip.
+
+=====  =====================  ======================================
+level  share of the 3% limit  static drop at sign-off (run 003)
+=====  =====================  ======================================
+top    1% (12 mV)             0.28% (3.41 mV), an estimate
+                              with the tiles as abstracts
+tile   2% (24 mV)             0.053% (0.64 mV)
+=====  =====================  ======================================
+
+The power figure below is that of the sign-off power check on run 003, at
+the typical corner (1.20 V, 25 C) with typical parasitics. Its activity is
+the testbench's ``workload`` run, the sustained workload at one fit every
+275 cycles of ``clk`` at 155 MHz, over 91.9 us of simulated time. Each tile
+counts with the power of its own sign-off run on the same workload.
+
+=================================  ========
+part                               power
+=================================  ========
+four tiles                         672 mW
+sixteen SRAMs (by difference)      10 mW
+top's own cells                    30 mW
+block                              712 mW
+=================================  ========
+
+At 1.2 V the block draws about 0.59 A on average over the workload.
+
+Clocks
+------
+
+Both clocks enter on the west edge and are asynchronous to each other.
+
+==========  ======================  =======================  =====================
+clock       functional mode         shift mode               uncertainty (setup /
+                                                             hold)
+==========  ======================  =======================  =====================
+clk         6.45 ns, 155 MHz        40 ns, 25 MHz            0.2 / 0.05 ns
+ring_clk    40 ns, 25 MHz           40 ns, 25 MHz            1.2 / 0.05 ns
+==========  ======================  =======================  =====================
+
+The insertion delay from each clock pin to the block's registers (the tiles'
+included) is given below, from the delivered netlists and parasitics of run
+003, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The mean is
+midway between the early and late arrival of each register, as the port
+budgets count it. The SRAMs' clock pins run early on purpose and are left
+out. The Liberty views carry the clock tree delay as clock tree paths on
+``clk`` and ``ring_clk``, whose earliest arrival is the SRAMs'.
+
+==========  ======  =========  =========  ==========  ==========
+clock       corner  registers  mean (ns)  earliest    latest
+                                          (ns)        (ns)
+==========  ======  =========  =========  ==========  ==========
+clk         slow    65,768     4.63       4.21        4.95
+clk         fast    65,768     1.84       1.69        1.96
+ring_clk    slow    5,023      1.93       1.75        2.07
+ring_clk    fast    5,023      0.88       0.79        0.93
+==========  ======  =========  =========  ==========  ==========
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The chip's tree should therefore take the
+block's ``clk`` pin as a sink with the mean insertion delay above, and
+balance the registers of the extractor and the formatter that meet the link
+and the result port against the block's registers. Skew that remains between
+them, and the difference in insertion delay between the corners that the
+chip's own branch does not follow, comes out of the share of the period that
+the budgets leave outside the block. ``ring_clk`` is balanced the same way
+against the ring's registers, with far more margin.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Each
+is asserted asynchronously and released through a two-stage synchronizer of
+its own domain, once in the top and once in each tile. They can be asserted
+at any time and released in either order. What each reset does alone is
+given in ``interface.rst``. No port accepts a transfer while the logic
+behind it is in reset, so beats on the link during the compute reset are
+discarded and uncounted, and flits during the ring reset are lost.
+
+After ``rst_n`` rises the block starts the link as follows.
+
+#. The compute domain leaves reset through its synchronizer.
+#. The block waits 32 cycles of ``clk`` and then raises ``win_credit`` for
+   72 consecutive cycles, one credit a cycle, a credit for each window that
+   the four banks hold.
+#. From then on it returns one credit for each window whose last pass has
+   been read, exactly 3,025 cycles (``30 P + 25``) after the window's
+   dispatch, and one for each window cut short, three cycles after the
+   cutting header. When both fall in one cycle the second credit follows in
+   the next free cycle.
+
+The extractor's credit counter and partial window must be cleared by the
+same ``rst_n``, and its credit counter must be counting within 32 cycles of
+``clk`` after the rise of ``rst_n``, so that no credit of step 2 is lost. The
+extractor must not send a header beat without a credit.
+
+Settings are applied only by the compute domain, and an apply that is
+pending when the compute domain leaves reset is acknowledged without a copy.
+At start-up the host therefore releases both resets, then programs and
+applies the settings as under Configuration ring. Until an apply succeeds
+the tiles run on the default settings of the specification and report
+``defaults`` in their status.
+
+Port budgets
+------------
+
+The budgets are the share of each period that the chip may use outside the
+block, counted from the mean clock arrival at the block's registers. An input
+delay is the latest (or earliest) time after that clock edge at which data
+reach the pin, and an output delay is the time that the chip's path from the
+pin to its register takes. The loads and drivers are those that the block's
+timing assumes at the pin.
+
+=============================  ====  ========  ==========  =========  ===========  =============
+ports                          edge  clock     direction   max (ns)   min (ns)     load (fF)
+=============================  ====  ========  ==========  =========  ===========  =============
+win_valid, win_first,          west  clk       input       2.9        0.0
+win_data
+win_credit                     west  clk       output      2.9        0.0          10
+res_valid, res_first,          east  clk       output      3.2        0.0          20
+res_data
+ring_in, scan_ring_in          west  ring_clk  input       16.0       0.0
+ring_out                       east  ring_clk  output      16.0       0.0          20
+scan_ring_out                  east  ring_clk  output      16.0       0.0          10
+scan_in                        west  clk       input       2.9        0.0
+scan_out                       east  clk       output      3.2        0.0          10
+=============================  ====  ========  ==========  =========  ===========  =============
+
+Every input is assumed driven by ``sg13g2_buf_4``, clocks included. The
+window link and the credit assume the extractor beside the west edge (2.9
+ns), and the results the formatter farther east (3.2 ns). The scan ports have
+the budgets of the link and the results, and every budget is the same in
+both modes.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous. Inside the block each is
+bounded by a maximum delay of 6.45 ns from the pin to the synchronizers,
+without a hold or removal check. In shift mode the reset ports reach every
+register of their domain, bounded by 40 ns. ``scan_en`` and ``test_mode``
+are constant in each mode, and ``scan_en`` must settle within one 40 ns
+shift cycle.
+
+Configuration ring
+------------------
+
+The host programs the block over the ring, a chain of flit registers on
+``ring_clk`` from ``ring_in`` on the west edge through the feeder, the four
+tiles and the collector to ``ring_out`` on the east edge. A flit that enters
+``ring_in`` leaves ``ring_out`` six cycles later, one for each node. The
+flit format and the register maps are given in ``interface.rst``.
+
+====  ===========  =======================================================
+hop   node         registers used by the host
+====  ===========  =======================================================
+0     feeder       ``control`` (``pause``), ``status`` (``idle``),
+                   ``command`` (``refresh``), link counters
+1-4   u_tile_0-3   the sixteen FP32 settings, ``command`` (``apply``,
+                   ``refresh``), ``status`` (``busy``, ``done``,
+                   ``refused``, ``defaults``), fit counters
+5     collector    ``results_sent``, ``command`` (``refresh``)
+====  ===========  =======================================================
+
+A flit addressed to a node is performed there once and returns on
+``ring_out`` with ``ack`` set, a read with its data. Settings can be written
+at any time, because a tile works on its applied copy. Under traffic the host
+changes them as follows.
+
+#. Write ``pause`` (feeder ``control`` bit 0). The feeder dispatches no new
+   window.
+#. Refresh the feeder and read its ``status`` until ``idle`` reads set, so
+   that no window is in a slot.
+#. Write the settings of each tile, then write ``apply`` to each tile's
+   ``command``. A tile copies the set once it has no fit in flight, or
+   refuses it and keeps the applied one.
+#. Read each tile's ``status`` until ``busy`` reads clear, with ``done``
+   (applied) or ``refused`` set.
+#. Clear ``pause`` only when every tile has reported so.
+
+Clearing ``pause`` earlier can leave a tile on its old settings while
+traffic runs. A write of ``apply`` while the tile's ``busy`` is set is
+dropped.
 
 Test
 ----
 
-In ``shift`` mode (``scan_en`` and ``test_mode`` high) sixteen scan chains
-run on ``clk`` and one on ``ring_clk``, from ``scan_in`` and
-``scan_ring_in`` on the west edge to ``scan_out`` and ``scan_ring_out`` on the
-east edge, at up to 25 MHz. In ``test_mode`` the reset synchronizers pass the
-reset ports directly, so the tester controls every reset. The SRAMs' BIST
-inputs are tied off inside the block.
+Every flop is a scan flop. The chains run west to east through the feeder,
+the four tiles and the collector, from ``scan_in`` and ``scan_ring_in`` on
+the west edge to ``scan_out`` and ``scan_ring_out`` on the east edge. The
+lengths below are those of run 003's stitching (``scan_chains.txt`` of each
+level), the top's part plus four times the tile's.
+
+============================  ========  ================================
+chains                        clock     length (flops)
+============================  ========  ================================
+0, 1, 2, 4, 8, 13, 14         clk       4,109
+5, 6, 9, 10, 12               clk       4,110
+7, 11                         clk       4,113
+3                             clk       4,114
+15                            clk       4,115
+ring                          ring_clk  5,023
+============================  ========  ================================
+
+==============  ==============  ================  ==================================
+mode            ``scan_en``     ``test_mode``     use
+==============  ==============  ================  ==================================
+functional      0               0                 normal operation
+shift           1               1                 scan shift at up to 25 MHz on both
+                                                  clocks
+==============  ==============  ================  ==================================
+
+In ``test_mode`` the reset synchronizers pass the reset ports straight
+through, so the tester controls every reset. The clock gates take their test
+enable from ``scan_en``, so every gated flop shifts. A full load of the
+``clk`` chains takes 4,115 shift cycles (165 us at 25 MHz), and of the ring
+chain 5,023 (201 us). Only the functional and shift modes are timed. A
+capture cycle (``scan_en`` low, ``test_mode`` high) is not timed as a mode
+of its own.
+
+The SRAMs have no test access from the chip. In each ``mle_sram`` wrapper
+the macro's BIST port is tied off (``A_BIST_EN`` and the other ``A_BIST_*``
+inputs low), ``A_DLY`` is tied to 1 as the macro's datasheet asks, and every
+bit is written (``A_BM`` all ones). The registers at every SRAM input and
+output are on the chains.
+
+Views
+-----
+
+``make views`` builds the views of both levels into ``build/views/mle_tile``
+and ``build/views/mle_top`` from each level's final database after the ECO
+stage, the tile first, and then reads every view back. ``make views-check``
+reads existing views back alone. The results to build from can be changed
+with ``VIEWS_TILE_RESULTS`` and ``VIEWS_TOP_RESULTS``, and the tile's LEF and
+Liberty that the top's views take with ``VIEWS_TILE_MACRO``.
+
+==========================  ==================================================
+file                        content
+==========================  ==================================================
+NAME.gds                    the level's final GDS, macros included
+NAME.lef                    abstract with pins, supply pins and obstructions
+NAME.v                      netlist without supply pins, fill cells left out
+NAME.pg.v                   netlist with supply pins, fill cells left out
+NAME_slow.lib, _typ, _fast  timing models, one corner each
+NAME_slow.spef, _fast       parasitics of the slow and fast corners
+NAME_typ.spef               parasitics as extracted
+NAME_func.sdc, _shift       constraints of each mode
+==========================  ==================================================
+
+The corners are those of the kit's Liberty: slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM's fast view is at -55 C.
+
+Each timing model is written in a session of its own, because with several
+corners loaded the fast model takes the slow corner's clock-to-output, which
+hides hold misses at the chip. It is written from the level's final
+constraints without the ``set_driving_cell`` lines, since a model that counts
+the driving cell adds its delay to every arc, and with the corner's
+parasitics. The models hold the functional mode with ``scan_en`` free, so
+they carry the scan paths too. The model writer leaves out the
+maximum-delay bounds of ``rst_n`` and ``ring_rst_n``, so the models time the
+reset ports only by their recovery checks. The chip should take their bounds
+from the SDC.
+
+The platform has one set of extraction rules, the nominal one, so the
+parasitics are extracted once. The slow and fast files take its capacitance
+up and down by 12%, as the sign-off extraction does, with the resistance as
+extracted. The extraction is the flow's own. Sign-off extracts the same
+layout with another extractor, and the worst setup slack of the tile at the
+slow corner reads 0.274 ns with the delivered parasitics against 0.361 ns
+with sign-off's, while hold at the fast corner agrees (0.081 ns).
+
+The SDC of each mode is the project's constraint file
+(``constraints/mle_LEVEL_MODE.sdc``) as the integrator reads it. The
+following was changed, and the rest is kept as written.
+
+- The port delays' reference to the mean clock arrival, which the project
+  computes with a procedure of its sign-off tool, is resolved to
+  ``-clock CLOCK -reference_pin`` on the clock pin of the register whose
+  arrival lies nearest the mean at the slow and the fast corner. The same
+  register serves both modes.
+- ``scan_en`` is held low in the functional mode, as at sign-off. The
+  project's flow leaves it free so that the shift paths get hold repair.
+- Comments that describe the project's flow are dropped.
+- ``set_propagated_clock [all_clocks]`` is added, because the clock trees are
+  built.
+
+The driving cells and loads are kept, as the budgets' assumptions. The
+register names in ``-reference_pin`` hold brackets and a ``$``, and are
+written in braces as the timer writes them.
+
+Read-back
+---------
+
+``make views`` reads each view back once and fails when a read fails. The
+report is ``build/views/reports/readback.txt``. The figures below are from
+the views of run 003's layouts.
+
+=========  ============================================  ================================
+view       read by                                       result (run 003)
+=========  ============================================  ================================
+LEF        a fresh database, with the kit's technology   both levels read, sizes and pins
+           and cell LEFs, and for the top the SRAM's     as in the layout
+           and the tile's LEF
+netlists   the same database, linked against the LEFs,   ports equal to the LEF's pins,
+           ports compared with the LEF's pins            supplies only in the .pg.v
+GDS        KLayout, top cell, extent and macro cells     extent equal to the LEF's
+SPEF       the timer, on the netlist, at every corner    every loaded net annotated
+Liberty    the timer, against the netlist with the same  see below
+           parasitics and constraints
+SDC        the timer, on the netlists and parasitics,    no unconstrained endpoint
+           at the slow and fast corners
+=========  ============================================  ================================
+
+Each model was compared with its netlist, port by port, with the same
+parasitics and constraints, the port delays counted from an ideal clock edge
+at the pin. The tile's model was also compared inside the top, on every path
+across a tile's edge, against the flat netlists of the top and the four
+tiles.
+
+=================================  ======  ===============  ===============
+comparison                         corner  setup, largest   hold, largest
+                                           difference       difference
+=================================  ======  ===============  ===============
+tile model, 521 ports              slow    -0.013 ns        +0.003 ns
+tile model, 521 ports              fast    -0.009 ns        +0.002 ns
+tile model in the top, 30 edges    slow    -0.010 ns        +0.003 ns
+tile model in the top, 30 edges    fast    -0.008 ns        +0.001 ns
+top model, 255 ports               slow    -0.011 ns        -0.004 ns
+top model, 255 ports               fast    -0.003 ns        -0.001 ns
+=================================  ======  ===============  ===============
+
+A difference is the model's slack minus the netlist's. The typical models
+agree as closely. The reset ports are left out of the table, because the
+models carry no maximum-delay bound for them. Their recovery arcs read up to
+1.6 ns (tile) and 4.3 ns (top) more setup slack than the bounded netlist
+paths at the slow corner.
+
+With the delivered constraints, netlists and parasitics the whole block
+(flat) has 0.274 ns of setup slack at the slow corner and 0.081 ns of hold
+slack at the fast one in the functional mode, and 16.60 and 0.081 ns in the
+shift mode. The top's own paths, with the tiles' models, have 0.511 ns of
+setup slack at the slow corner and 0.085 ns of hold slack at the fast one.
+These top figures rest on the tiles' abstracts and are estimates, as are the
+top's sign-off slack and static drop in run 003. The flat figures are not.
+The top's sign-off in run 003 was timed with the tile views that the flow
+writes for the top, which take the nominal parasitics at every corner.
+Against the flat netlists those views read up to 0.39 ns more setup slack at
+the slow corner and 0.06 ns more hold slack at the fast corner on the paths
+across the tiles' edges, where the delivered tile views agree within 10 ps.
+
+The GDS, LEF and netlists of the top were read, but the GDS was not run
+through DRC or LVS here, which sign-off covers on the same layouts.

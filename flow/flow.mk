@@ -80,6 +80,10 @@ $(FLOW_BUILD)/$($(1)_DESIGN)_%.png: $(call flow_results,$(1))/%.def
 	IMAGE_DEF=$$(abspath $$<) IMAGE_PNG=$$(abspath $$@) IMAGE_LEFS="$(3)" IMAGE_WIDTH=$(5) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl
 
+$(FLOW_BUILD)/$($(1)_DESIGN)_routed.png: $(call eco_results,$(1))/6_final.def
+	IMAGE_DEF=$$(abspath $$<) IMAGE_PNG=$$(abspath $$@) IMAGE_LEFS="$(3)" IMAGE_WIDTH=1600 IMAGE_ROUTED=1 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl
+
 $(FLOW_BUILD)/$($(1)_DESIGN)_%.timing: $(call flow_results,$(1))/%.odb $(call stamp,flow_timing_$(1))
 	REPORT_ODB=$$(abspath $$<) REPORT_SDC=$$(abspath $$(basename $$<).sdc) REPORT_SPEF=$$(abspath $$(basename $$<).spef) \
 	REPORT_PROPAGATED=$$(if $$(filter 2% 3%,$$*),0,1) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -114,14 +118,19 @@ TILE_VIEW_RESULTS ?= $(call eco_results,tile)
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 tile_view = VIEW_ODB=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb) \
 	VIEW_SDC=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).sdc) \
-	VIEW_SPEF=$(abspath $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).spef) \
+	VIEW_SPEF=$(abspath $(call tile_spef,$(1))) \
 	VIEW_PROPAGATED=$(if $(filter 2% 3%,$(TILE_VIEW_STAGE)),0,1) \
 	VIEW_DIR=$(TILE_VIEWS_DIR) COMMON_DIR=$(abspath flow/common) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	VIEW_CORNER=$(1) VIEW_LIBS=$(PLATFORM_LIBS)/$(2) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/abstract.tcl
 
 $(eval $(call content_stamp,flow_abstract,flow/common/abstract.tcl))
-$(TILE_ABSTRACT) &: $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb $(call stamp,flow_abstract)
+# the routed tile is timed at each corner with the hand-off views' parasitics,
+# whose capacitance is scaled for the corner as sign-off scales it
+TILE_SPEF_DIR ?= build/views/mle_tile
+tile_spef = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(TILE_SPEF_DIR)/mle_tile_$(1).spef)
+$(TILE_ABSTRACT) &: $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb $(call stamp,flow_abstract) \
+		$(foreach corner,slow typ fast,$(call tile_spef,$(corner)))
 	mkdir -p $(TILE_VIEWS)
 	$(call tile_view,slow,sg13g2_stdcell_slow_1p08V_125C.lib)
 	$(call tile_view,typ,sg13g2_stdcell_typ_1p20V_25C.lib)

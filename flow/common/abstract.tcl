@@ -18,7 +18,7 @@ close $target
 read_sdc $filtered
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $::env(VIEW_SPEF)]} {
+if {$::env(VIEW_SPEF) != ""} {
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
