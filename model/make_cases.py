@@ -140,6 +140,25 @@ def degenerate_windows(seed):
     return windows
 
 
+# Faint spots on a dark, noise-free window. Their Fisher sums come from a few
+# counts, and the rounding can leave a pivot a hair below zero.
+FAINT_SPOTS = (
+    ((7.24, 1.21, 5.7, 0.0, 1.38), 0.0),
+    ((3.98, 3.32, 2.2, 0.0, 1.53), 2.0),
+    ((-0.51, 6.83, 4.1, 0.0, 1.78), 0.0),
+    ((0.53, -0.06, 5.0, 0.0, 1.83), 0.0),
+)
+
+
+def faint_windows(seed):
+    rng = random.Random(seed)
+    windows = []
+    for n, (truth, variance) in enumerate(FAINT_SPOTS):
+        header = header_word(0x00B000, n, rng.randrange(0, 2040), rng.randrange(0, 2040))
+        windows.append((header, clean_window(truth, variance), truth))
+    return windows
+
+
 APPLIED_SETTINGS = (
     1.1,
     0.5, 0.5, 0.25, 16.0, 0.25,
@@ -210,6 +229,8 @@ def main(argv=None):
                    "noisy spots under a valid non-default settings set"),
         write_case(args.output, "creep", 1006, sustained_windows(1006, 8, 0x000400), creep,
                    "noisy spots under step limits so small that every step is clamped"),
+        write_case(args.output, "faint", 1007, faint_windows(1007), None,
+                   "faint spots on a dark, noise-free window, default settings"),
     ]
     write_settings(args.output, "refused", 1005, refused)
     lines.append("refused 0 settings set that apply refuses (lo_s 0.1), no windows")

@@ -252,6 +252,22 @@ def test_non_finite_parameter():
     assert solved["params"][model.N] == params[model.N]
 
 
+def test_faint_spots_reach_negative_pivots():
+    # each faint window meets a pivot below zero whose magnitude is under its
+    # threshold, which only the sign marks as singular
+    threshold = model.from_float(2.0 ** -20)
+    for header, pixels, truth in make_cases.faint_windows(1007):
+        found = False
+        for solved in (p["solver"] for p in model.fit_trace(pixels, header)["passes"]):
+            for j, p in enumerate(model.WORK_ORDER):
+                pivot = solved["pivot"][j]
+                limit = model.fmul(solved["fisher"][p][p], threshold)
+                if pivot >> 31 and not limit >> 31 and (limit >> 23) & 0xFF and pivot & 0x7FFFFFFF < limit:
+                    assert solved["singular"][j]
+                    found = True
+        assert found, truth
+
+
 def test_settings_rules():
     accepted = make_cases.settings_words(make_cases.APPLIED_SETTINGS)
     assert model.settings_accepted(accepted)

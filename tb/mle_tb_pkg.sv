@@ -106,10 +106,11 @@ package mle_tb_pkg;
   localparam int DEGENERATE = 2;
   localparam int APPLIED = 3;
   localparam int CREEP = 4;
-  localparam int MADE = 5;
-  localparam int CASES = 6;
+  localparam int FAINT = 5;
+  localparam int MADE = 6;
+  localparam int CASES = 7;
   localparam int CASE_WINDOWS = 64;
-  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "made"};
+  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "faint", "made"};
 
   typedef struct {
     logic [WORDS-1:0][63:0] words;
@@ -282,6 +283,7 @@ package mle_tb_pkg;
     static fit_t expected_fits [$];
     static fit_t current_fit;
     static int result_word = -1;
+    static logic [63:0] held_data = '0;
     static longint word0_cycles [$];
     static int fits_checked = 0;
 
@@ -562,9 +564,19 @@ package mle_tb_pkg;
             fits_checked++;
           end
         end
-      end else if (result_word >= 0 && !results_cut) begin
-        fail($sformatf("result port stalls after word %0d of %s", result_word - 1, fit_name(current_fit)));
-        result_word = -1;
+        held_data = res_data;
+      end else begin
+        if (result_word >= 0 && !results_cut) begin
+          fail($sformatf("result port stalls after word %0d of %s", result_word - 1, fit_name(current_fit)));
+          result_word = -1;
+        end
+
+        // between words res_first is low and res_data keeps the last word, or zero after a reset
+        if (res_first !== 1'b0) fail("res_first high while res_valid is low");
+        if (res_data !== held_data) begin
+          fail($sformatf("res_data %016h while res_valid is low, expected the last word %016h", res_data, held_data));
+          held_data = res_data;
+        end
       end
     endfunction
 
@@ -921,6 +933,7 @@ package mle_tb_pkg;
       compute_in_reset = 1'b1;
       reset_assert_cycle = cycle;
       results_cut = 1'b1;
+      held_data = '0;
       credits_available = 0;
       burst_state = 0;
       link_queue.delete();
@@ -1130,20 +1143,18 @@ package mle_tb_pkg;
     endtask
 
     static task run_degenerate();
-      int windows = case_windows[DEGENERATE];
-      int flagged [TILES];
+      int windows = case_windows[DEGENERATE] + case_windows[FAINT];
 
-      queue_case(DEGENERATE, 0, windows, 30);
+      queue_case(DEGENERATE, 0, case_windows[DEGENERATE], 30);
+
+      // faint spots whose Fisher matrix rounds to a pivot just below zero, which is singular
+      queue_case(FAINT, 0, case_windows[FAINT], 30);
       wait_results(FIT_TIMEOUT * (windows / SLOTS + 2));
 
-      foreach (flagged[t]) flagged[t] = 0;
-      for (int i = 0; i < windows; i++) begin
-        if (arrivals[i].words[0][3:0] != 4'b0) flagged[i % TILES]++;
-      end
       refresh({1, 2, 3, 4});
       for (int t = 0; t < TILES; t++) begin
-        ring_check(tile_node(t), TILE_FITS_DONE, 32'((windows + TILES - 1 - t) / TILES), "fits_done");
-        ring_check(tile_node(t), TILE_FITS_FLAGGED, 32'(flagged[t]), "fits_flagged");
+        ring_check(tile_node(t), TILE_FITS_DONE, 32'(fits_sent(t)), "fits_done");
+        ring_check(tile_node(t), TILE_FITS_FLAGGED, 32'(fits_sent(t, 1'b1)), "fits_flagged");
       end
     endtask
 
