@@ -57,17 +57,17 @@ group          dir     bits  edge  layer   bit 0 at  last bit at  pitch
 =============  ======  ====  ====  ======  ========  ===========  ======
 clk            input   1     west  Metal3  2,231.46
 ring_clk       input   1     west  Metal3  2,236.50
-ring_in        input   44    west  Metal3  1,606.08  1,660.26     1.26
+ring_in        input   44    west  Metal3  1,970.64  2,150.82     4.20
 ring_rst_n     input   1     west  Metal3  2,246.58
 rst_n          input   1     west  Metal3  2,241.54
 scan_en        input   1     west  Metal3  2,251.62
-scan_in        input   16    west  Metal3  567.42    1,666.56     17.64
-scan_ring_in   input   1     west  Metal3  1,661.52
+scan_in        input   16    west  Metal3  2,159.22  2,222.22     4.20
+scan_ring_in   input   1     west  Metal3  2,155.02
 test_mode      input   1     west  Metal3  2,256.66
-win_data       input   64    west  Metal3  1,261.26  1,314.18     0.84
-win_first      input   1     west  Metal3  1,260.42
-win_valid      input   1     west  Metal3  1,259.58
-win_credit     output  1     west  Metal3  1,315.02
+win_data       input   64    west  Metal3  15.12     279.72       4.20
+win_first      input   1     west  Metal3  10.92
+win_valid      input   1     west  Metal3  6.72
+win_credit     output  1     west  Metal3  283.92
 res_data       output  64    east  Metal3  622.02    867.72       3.78
 res_first      output  1     east  Metal3  871.50
 res_valid      output  1     east  Metal3  875.28
@@ -94,9 +94,9 @@ block's lower left corner.
 ===  =========  ==========  =====  =====  ========  ========  =====
 pin  layer      straps      width  pitch  first at  last at   count
 ===  =========  ==========  =====  =====  ========  ========  =====
-VDD  TopMetal1  vertical    2.20   75.60  55.24     7,312.84  97
+VDD  TopMetal1  vertical    2.20   25.20  30.04     6,783.64  269
 VDD  TopMetal2  horizontal  2.20   75.60  55.18     2,247.58  30
-VSS  TopMetal1  vertical    2.20   75.60  17.44     7,275.04  97
+VSS  TopMetal1  vertical    2.20   25.20  17.44     6,796.24  270
 VSS  TopMetal2  horizontal  2.20   75.60  17.38     2,209.78  30
 ===  =========  ==========  =====  =====  ========  ========  =====
 
