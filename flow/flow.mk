@@ -140,7 +140,8 @@ $(TILE_VIEWS)/mle_tile.gds: $(TILE_VIEW_RESULTS)/6_final.gds
 	mkdir -p $(TILE_VIEWS)
 	cp $< $@
 
-$(call flow_results,top)/6_final.gds: $(TILE_VIEWS)/mle_tile.gds
+# the top's GDS merges the tile's, at the flow's stage and after the ECO
+$(call flow_results,top)/6_final.gds $(call eco_results,top)/6_final.gds: $(TILE_VIEWS)/mle_tile.gds
 
 # ECO: repairs on a level's routed database with extracted parasitics, the
 # sign-off run's where tile_SIGNOFF_OUT or top_SIGNOFF_OUT names its folder, then
