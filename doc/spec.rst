@@ -548,8 +548,13 @@ full height of the region.
 The stack is centred on the tiles' window bus pins. The input registers and
 tie cells of each macro stand in its pin channel, beside its pins, at about
 38% density (two macros' 42 registers a slice over 416 um, since ``A_REN``
-is the inverse of ``A_WEN``). The macros have a halo of 2 um, so the 4.2 um
-and 4.8 um gaps between them hold no rows. The memories
+is the inverse of ``A_WEN``). Rows keep 2.5 um from a macro's west and east
+edges and 2 um from its south and north edges, so the 4.2 um and 4.8 um
+gaps between macros hold no rows. The memory's NWell reaches 0.225 um past
+its pin edge and a cell's NWell 0.24 um past the end of its row, and the
+kit's rule NW.b1 asks 1.8 um of PWell between NWells of different nets:
+with 2 um, sign-off's DRC found 448 such gaps of 1.71 um beside the pin
+edges of banks 0 and 2 (run 004). The memories
 block Metal1 to Metal4 and leave Metal5 free, so the bank signals reach the
 channels, and the read data leave them, on Metal5 across the columns. Every
 pin edge is 416 um long and open to those wires along its whole length. The

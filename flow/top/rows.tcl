@@ -7,7 +7,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# The memory's NWell reaches 0.225 um past its pin edge, and a cell's NWell
+# 0.24 um past the end of its row. Rule NW.b1 asks 1.8 um of PWell between
+# NWells of different nets, so rows keep 2.5 um from a macro's west and east
+# edges, the sides that the turned memories' pin edges face. The south and
+# north edges keep 2 um.
+cut_rows -halo_width_x 2.5 -halo_width_y 2.0
 
 # the channels west of and between the tiles carry only straight wires, so
 # their rows are cut out below the corridor.
