@@ -5,11 +5,12 @@ Trachyte-MLE is delivered to the chip as one hard macro, ``mle_top``, in IHP
 SG13G2. The four fitting tiles (``mle_tile``) and the sixteen SRAMs are
 inside it and need no handling at the chip level, though the views of both
 levels are delivered. The block's ports, registers and protocols are
-specified in ``interface.rst``, and the block is not signed off yet (see the
-README).
+specified in ``interface.rst``. Release 1.0 is not signed off: the tile's
+mutation score stays open (see the README).
 
 Figures taken from a layout name the run that made it. The present figures
-come from the layouts of run 003 (``runs/003_final_signoff.rst``). The pin
+come from the layouts of run 005 (``runs/005_release_1_0.rst``), the
+layouts of release 1.0, whose tile is that of run 004 unchanged. The pin
 and supply tables are generated from the block's abstract by
 ``make pin-table`` and are refreshed with the layout.
 
@@ -25,7 +26,7 @@ formatter. The block is characterized as built, without rotation or mirror.
 =======================  ===================================================
 item                     value
 =======================  ===================================================
-outline                  7,338.24 x 2,271.78 um (run 003)
+outline                  6,805.92 x 2,271.78 um (run 005)
 core                     3.84 um inside the west and east edges, 3.78 um
                          inside the south and north edges
 signal pins              261, on Metal3, 0.2 um wide and 1 um deep at the
@@ -83,11 +84,13 @@ Power
 
 ``VDD`` (1.2 V) and ``VSS`` are the block's only supplies. Each is a set of
 TopMetal1 straps running north to south and TopMetal2 straps running west to
-east over the whole block, 2.2 um wide. The block's grid script places them
-at a pitch of 75.6 um for each supply, the first ``VSS`` strap 13.6 um from
-the core's lower left corner and each ``VDD`` strap half a pitch after a
-``VSS`` strap. The straps as built are listed below, centres in um from the
-block's lower left corner.
+east over the whole block, 2.2 um wide. The block's grid script places the
+TopMetal1 straps at a pitch of 25.2 um for each supply and the TopMetal2
+straps at 75.6 um, the first ``VSS`` strap of each layer 13.6 um from the
+core's lower left corner and each ``VDD`` strap half a pitch after a ``VSS``
+strap. The TopMetal1 pitch is the one that reaches every pin channel of the
+west region's SRAM columns. The straps as built are listed below, centres in
+um from the block's lower left corner.
 
 .. supply-start
 
@@ -117,14 +120,14 @@ their drops add. The chip's own drop to the block's straps is outside this
 budget and must be budgeted by the chip.
 
 =====  =====================  ======================================
-level  share of the 3% limit  static drop at sign-off (run 003)
+level  share of the 3% limit  static drop at sign-off (run 005)
 =====  =====================  ======================================
-top    1% (12 mV)             0.28% (3.41 mV), an estimate
+top    1% (12 mV)             0.160% (1.92 mV), an estimate
                               with the tiles as abstracts
-tile   2% (24 mV)             0.053% (0.64 mV)
+tile   2% (24 mV)             0.055% (0.65 mV)
 =====  =====================  ======================================
 
-The power figure below is that of the sign-off power check on run 003, at
+The power figure below is that of the sign-off power check on run 005, at
 the typical corner (1.20 V, 25 C) with typical parasitics. Its activity is
 the testbench's ``workload`` run, the sustained workload at one fit every
 275 cycles of ``clk`` at 155 MHz, over 91.9 us of simulated time. Each tile
@@ -133,10 +136,10 @@ counts with the power of its own sign-off run on the same workload.
 =================================  ========
 part                               power
 =================================  ========
-four tiles                         672 mW
-sixteen SRAMs (by difference)      10 mW
-top's own cells                    30 mW
-block                              712 mW
+four tiles                         671 mW
+sixteen SRAMs                      10 mW
+top's own cells (by difference)    30 mW
+block                              710 mW
 =================================  ========
 
 At 1.2 V the block draws about 0.59 A on average over the workload.
@@ -156,7 +159,7 @@ ring_clk    40 ns, 25 MHz           40 ns, 25 MHz            1.2 / 0.05 ns
 
 The insertion delay from each clock pin to the block's registers (the tiles'
 included) is given below, from the delivered netlists and parasitics of run
-003, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The mean is
+005, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The mean is
 midway between the early and late arrival of each register, as the port
 budgets count it. The SRAMs' clock pins run early on purpose and are left
 out. The Liberty views carry the clock tree delay as clock tree paths on
@@ -166,10 +169,10 @@ out. The Liberty views carry the clock tree delay as clock tree paths on
 clock       corner  registers  mean (ns)  earliest    latest
                                           (ns)        (ns)
 ==========  ======  =========  =========  ==========  ==========
-clk         slow    65,768     4.63       4.21        4.95
-clk         fast    65,768     1.84       1.69        1.96
-ring_clk    slow    5,023      1.93       1.75        2.07
-ring_clk    fast    5,023      0.88       0.79        0.93
+clk         slow    65,768     4.48       4.07        4.79
+clk         fast    65,768     1.79       1.64        1.91
+ring_clk    slow    5,023      1.90       1.71        2.03
+ring_clk    fast    5,023      0.85       0.79        0.91
 ==========  ======  =========  =========  ==========  ==========
 
 Every port budget counts from the mean clock arrival at the block's
@@ -301,17 +304,16 @@ Test
 Every flop is a scan flop. The chains run west to east through the feeder,
 the four tiles and the collector, from ``scan_in`` and ``scan_ring_in`` on
 the west edge to ``scan_out`` and ``scan_ring_out`` on the east edge. The
-lengths below are those of run 003's stitching (``scan_chains.txt`` of each
+lengths below are those of run 005's stitching (``scan_chains.txt`` of each
 level), the top's part plus four times the tile's.
 
 ============================  ========  ================================
 chains                        clock     length (flops)
 ============================  ========  ================================
-0, 1, 2, 4, 8, 13, 14         clk       4,109
-5, 6, 9, 10, 12               clk       4,110
+1, 2, 4, 8, 13, 14            clk       4,109
+0, 5, 6, 9, 10, 12            clk       4,110
 7, 11                         clk       4,113
-3                             clk       4,114
-15                            clk       4,115
+3, 15                         clk       4,114
 ring                          ring_clk  5,023
 ============================  ========  ================================
 
@@ -326,7 +328,7 @@ shift           1               1                 scan shift at up to 25 MHz on 
 In ``test_mode`` the reset synchronizers pass the reset ports straight
 through, so the tester controls every reset. The clock gates take their test
 enable from ``scan_en``, so every gated flop shifts. A full load of the
-``clk`` chains takes 4,115 shift cycles (165 us at 25 MHz), and of the ring
+``clk`` chains takes 4,114 shift cycles (165 us at 25 MHz), and of the ring
 chain 5,023 (201 us). Only the functional and shift modes are timed. A
 capture cycle (``scan_en`` low, ``test_mode`` high) is not timed as a mode
 of its own.
@@ -378,9 +380,10 @@ The platform has one set of extraction rules, the nominal one, so the
 parasitics are extracted once. The slow and fast files take its capacitance
 up and down by 12%, as the sign-off extraction does, with the resistance as
 extracted. The extraction is the flow's own. Sign-off extracts the same
-layout with another extractor, and the worst setup slack of the tile at the
-slow corner reads 0.274 ns with the delivered parasitics against 0.361 ns
-with sign-off's, while hold at the fast corner agrees (0.081 ns).
+layout with another extractor. In run 005 the worst setup slack of the tile
+at the slow corner reads 0.257 ns with the delivered parasitics against
+0.254 ns with sign-off's, and hold at the fast corner 0.114 ns against
+0.107 ns.
 
 The SDC of each mode is the project's constraint file
 (``constraints/mle_LEVEL_MODE.sdc``) as the integrator reads it. The
@@ -406,10 +409,10 @@ Read-back
 
 ``make views`` reads each view back once and fails when a read fails. The
 report is ``build/views/reports/readback.txt``. The figures below are from
-the views of run 003's layouts.
+the views of run 005's layouts.
 
 =========  ============================================  ================================
-view       read by                                       result (run 003)
+view       read by                                       result (run 005)
 =========  ============================================  ================================
 LEF        a fresh database, with the kit's technology   both levels read, sizes and pins
            and cell LEFs, and for the top the SRAM's     as in the layout
@@ -434,32 +437,30 @@ tiles.
 comparison                         corner  setup, largest   hold, largest
                                            difference       difference
 =================================  ======  ===============  ===============
-tile model, 521 ports              slow    -0.013 ns        +0.003 ns
-tile model, 521 ports              fast    -0.009 ns        +0.002 ns
-tile model in the top, 30 edges    slow    -0.010 ns        +0.003 ns
-tile model in the top, 30 edges    fast    -0.008 ns        +0.001 ns
-top model, 255 ports               slow    -0.011 ns        -0.004 ns
-top model, 255 ports               fast    -0.003 ns        -0.001 ns
+tile model, 521 ports              slow    -0.011 ns        -0.003 ns
+tile model, 521 ports              fast    -0.006 ns        +0.002 ns
+tile model in the top, 30 edges    slow    -0.011 ns        +0.003 ns
+tile model in the top, 30 edges    fast    -0.006 ns        -0.002 ns
+top model, 255 ports               slow    -0.009 ns        -0.006 ns
+top model, 255 ports               fast    -0.002 ns        -0.002 ns
 =================================  ======  ===============  ===============
 
 A difference is the model's slack minus the netlist's. The typical models
 agree as closely. The reset ports are left out of the table, because the
 models carry no maximum-delay bound for them. Their recovery arcs read up to
-1.6 ns (tile) and 4.3 ns (top) more setup slack than the bounded netlist
+1.7 ns (tile) and 4.2 ns (top) more setup slack than the bounded netlist
 paths at the slow corner.
 
 With the delivered constraints, netlists and parasitics the whole block
-(flat) has 0.274 ns of setup slack at the slow corner and 0.081 ns of hold
-slack at the fast one in the functional mode, and 16.60 and 0.081 ns in the
-shift mode. The top's own paths, with the tiles' models, have 0.511 ns of
-setup slack at the slow corner and 0.085 ns of hold slack at the fast one.
-These top figures rest on the tiles' abstracts and are estimates, as are the
-top's sign-off slack and static drop in run 003. The flat figures are not.
-The top's sign-off in run 003 was timed with the tile views that the flow
-writes for the top, which take the nominal parasitics at every corner.
-Against the flat netlists those views read up to 0.39 ns more setup slack at
-the slow corner and 0.06 ns more hold slack at the fast corner on the paths
-across the tiles' edges, where the delivered tile views agree within 10 ps.
+(flat) has 0.345 ns of setup slack at the slow corner and 0.106 ns of hold
+slack at the fast one in the functional mode, and 16.38 and 0.106 ns in the
+shift mode (run 005). The top's own paths, with the tiles' models, have
+0.656 ns of setup slack at the slow corner and 0.106 ns of hold slack at the
+fast one. These top figures rest on the tiles' abstracts and are estimates,
+as are the top's sign-off slack and static drop. The flat figures are not.
+The tile views that the flow writes for the top take the same corner
+parasitics as the delivered views, so the top's flow and sign-off time the
+tiles as the delivered views do.
 
 The GDS, LEF and netlists of the top were read, but the GDS was not run
 through DRC or LVS here, which sign-off covers on the same layouts.

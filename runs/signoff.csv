@@ -18,16 +18,16 @@ mle_tile,wire_length_um,6.52992e+06
 mle_top,bench_cycles_per_fit,275
 mle_top,bench_fit_latency_cycles,3282
 mle_top,bench_fit_latency_spread_cycles,0
-mle_top,cell_area_um2,312795
+mle_top,cell_area_um2,321593
 mle_top,core_area_um2,1.53927e+07
 mle_top,die_area_um2,1.54616e+07
 mle_top,excepted_endpoints,3042
 mle_top,exceptions,17
-mle_top,hold_slack_ns,0.115571
+mle_top,hold_slack_ns,0.098005
 mle_top,max_delays_ns,46.45
 mle_top,period_ns,6.45
-mle_top,power_mw,710.191
-mle_top,setup_slack_ns,0.662576
+mle_top,power_mw,710.006
+mle_top,setup_slack_ns,0.545204
 mle_top,synth_cells,9885
 mle_top,timed_endpoints,18850
-mle_top,wire_length_um,1.56607e+06
+mle_top,wire_length_um,1.53091e+06
