@@ -26,8 +26,10 @@ TILE_VIEWS = $(FLOW_BUILD)/mle_tile
 TILE_ABSTRACT = $(TILE_VIEWS)/mle_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/mle_tile_$(corner).lib)
 export TILE_VIEWS_DIR = $(abspath $(TILE_VIEWS))
 
-# one stage a call, from the database of the stage before
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One stage a call, from the database of the stage before. The flow's stage
+# targets hand several steps to one make call, which would run them side by
+# side under -j, so each call runs serially.
+flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) \
 	FLOW_SDC=$(abspath $($(1)_SDC)) \
@@ -35,7 +37,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE)
 
 FLOW_VIEW_SCRIPTS = flow/common/abstract.tcl flow/common/eco.tcl flow/common/image.tcl flow/common/timing.tcl \
-	flow/common/write_def.tcl
+	flow/common/write_def.tcl flow/common/parasitics.tcl
 flow_settings = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) \
 	$(filter-out $(FLOW_VIEW_SCRIPTS) flow/common/views_%.tcl,$(wildcard flow/common/*.tcl))
 
@@ -64,7 +66,10 @@ $(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb
 	$(call flow_make,$(1)) do-grt
 
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb
-	$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_make,$(1)) do-5_2_route
+	$(call flow_make,$(1)) do-5_3_fillcell
+	$(call flow_make,$(1)) do-5_route
+	$(call flow_make,$(1)) do-5_route.sdc
 
 $(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/5_route.odb
 	$(call flow_make,$(1)) do-finish
@@ -143,19 +148,21 @@ $(TILE_VIEWS)/mle_tile.gds: $(TILE_VIEW_RESULTS)/6_final.gds
 # the top's GDS merges the tile's, at the flow's stage and after the ECO
 $(call flow_results,top)/6_final.gds $(call eco_results,top)/6_final.gds: $(TILE_VIEWS)/mle_tile.gds
 
-# ECO: repairs on a level's routed database with extracted parasitics, the
-# sign-off run's where tile_SIGNOFF_OUT or top_SIGNOFF_OUT names its folder, then
-# the flow's final report and GDS in a variant of its own. The top takes the
-# repaired tile's views.
-eco_spef = $(if $($(1)_SIGNOFF_OUT), \
-	ECO_SPEF_SLOW=$(abspath $($(1)_SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
-	ECO_SPEF_FAST=$(abspath $($(1)_SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef)
+# The platform's extraction rules hold one model, the nominal one. The slow and
+# fast parasitics take its capacitance up and down by the share that sign-off
+# applies to it, in the ECO stage and in the hand-off views alike.
+CORNER_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+CORNER_CAP_SCALE ?= slow 1.12 typ 1.0 fast 0.88
 
-$(eval $(call content_stamp,flow_eco,flow/common/eco.tcl))
+# ECO: repairs on a level's routed database, timed at each corner with that
+# corner's extraction, then the flow's final report and GDS in a variant of its
+# own. The top takes the repaired tile's views.
+$(eval $(call content_stamp,flow_eco,flow/common/eco.tcl flow/common/parasitics.tcl))
 define eco_level
 $(foreach file,odb def v sdc,$(call eco_results,$(1))/6_final.$(file)) &: \
 		$(call flow_results,$(1))/6_final.odb $(call stamp,flow_eco)
-	$(call flow_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_ODB=$$(abspath $$<) $(call eco_spef,$(1)) \
+	$(call flow_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_ODB=$$(abspath $$<) \
+		ECO_RCX_RULES=$(CORNER_RCX_RULES) ECO_CAP_SCALE="$(CORNER_CAP_SCALE)" \
 		RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(call flow_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc

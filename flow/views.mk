@@ -7,12 +7,6 @@ VIEWS_TILE_MACRO ?= $(VIEWS_BUILD)/mle_tile
 VIEWS_THREADS ?= 3
 PYTHON ?= python3
 
-# The platform's extraction rules hold one model, the nominal one. The slow and
-# fast parasitics take its capacitance up and down by the share that sign-off
-# applies to it.
-VIEWS_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
-VIEWS_CAP_SCALE ?= slow 1.12 typ 1.0 fast 0.88
-
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift
 views_tile_RESULTS = $(VIEWS_TILE_RESULTS)
@@ -43,7 +37,7 @@ views_run = mkdir -p $(VIEWS_LOGS) $(VIEWS_REPORTS) $(VIEWS_WORK) && \
 	$(2) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(abspath $(1)) > $(VIEWS_LOGS)/$(strip $(3)).log 2>&1 \
 	|| { tail -n 30 $(VIEWS_LOGS)/$(strip $(3)).log; exit 1; }
 
-$(eval $(call content_stamp,views_write,flow/common/views_write.tcl))
+$(eval $(call content_stamp,views_write,flow/common/views_write.tcl flow/common/parasitics.tcl))
 $(eval $(call content_stamp,views_liberty,flow/common/views_liberty.tcl))
 $(eval $(call content_stamp,views_sdc,flow/common/views_sdc.tcl))
 
@@ -58,7 +52,8 @@ $(foreach suffix,.lef .v .pg.v $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef
 	mkdir -p $(call views_dir,$(1))
 	$(call views_run,flow/common/views_write.tcl, \
 		VIEWS_ODB=$(abspath $(views_$(1)_RESULTS))/6_final.odb VIEWS_DIR=$(abspath $(call views_dir,$(1))) \
-		VIEWS_WORK=$(abspath $(VIEWS_WORK)) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) VIEWS_CAP_SCALE="$(VIEWS_CAP_SCALE)", \
+		VIEWS_WORK=$(abspath $(VIEWS_WORK)) VIEWS_RCX_RULES=$(CORNER_RCX_RULES) VIEWS_CAP_SCALE="$(CORNER_CAP_SCALE)" \
+		COMMON_DIR=$(abspath flow/common), \
 		mle_$(1)_write)
 
 # constraints of each mode, with the port budgets' reference registers resolved

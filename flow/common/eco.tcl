@@ -20,26 +20,16 @@ proc eco_figures {label} {
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
-# parasitics per corner, sign-off's where they are given
-define_process_corner -ext_model_index 0 X
-proc eco_parasitics {spef_slow spef_fast} {
-  if {$spef_slow == "" || $spef_fast == ""} {
-    set spef $::env(RESULTS_DIR)/6_0_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    set spef_slow $spef
-    set spef_fast $spef
-  }
-  puts "eco: parasitics from $spef_slow and $spef_fast"
-  read_spef -corner slow $spef_slow
-  read_spef -corner fast $spef_fast
+# parasitics of each corner, extracted as for the hand-off views
+source $::env(COMMON_DIR)/parasitics.tcl
+proc eco_parasitics {stem} {
+  set prefix $::env(RESULTS_DIR)/$stem
+  write_corner_spefs $::env(ECO_RCX_RULES) $::env(ECO_CAP_SCALE) $::env(RESULTS_DIR) $prefix
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
 }
 
-proc eco_env {name} {
-  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
-}
-
-eco_parasitics [eco_env ECO_SPEF_SLOW] [eco_env ECO_SPEF_FAST]
+eco_parasitics 6_0_eco_before
 eco_figures before
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
@@ -133,5 +123,5 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-eco_parasitics "" ""
+eco_parasitics 6_0_eco_after
 eco_figures after

@@ -23,32 +23,6 @@ write_verilog -include_pwr_gnd -remove_cells $physical $dir/$name.pg.v
 
 write_abstract_lef -bloat_occupied_layers $dir/$name.lef
 
-# parasitics
-# The platform's rules hold one model, the nominal one. The corners' files
-# scale its capacitance, resistance as extracted, so that they match the
-# parasitics that sign-off times.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
-set nominal $::env(VIEWS_WORK)/${name}_nominal.spef
-write_spef $nominal
-
-foreach {corner factor} $::env(VIEWS_CAP_SCALE) {
-  set source [open $nominal]
-  set target [open $dir/${name}_$corner.spef w]
-  set scaled 0
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-      puts $target "*C_UNIT [format %.6g [expr {$value * $factor}]] $unit"
-      set scaled 1
-      break
-    }
-    puts $target $line
-  }
-  fcopy $source $target
-  close $source
-  close $target
-  if {!$scaled} {
-    error "$nominal has no *C_UNIT line"
-  }
-}
-file delete $nominal
+# parasitics of each corner
+source $::env(COMMON_DIR)/parasitics.tcl
+write_corner_spefs $::env(VIEWS_RCX_RULES) $::env(VIEWS_CAP_SCALE) $::env(VIEWS_WORK) $dir/$name
