@@ -4,10 +4,10 @@ Run 004: the new outlines at 68% and 62%
 Both levels were rebuilt on the new outlines by the flow of commit d48bc84
 from the RTL frozen at commit 818ffee: the tile at 68% (commit ca2b9f2) and
 the top's west region with the SRAMs in four upright bank columns (commit
-64ff763), with the ECO stage in the chain. The layouts were built twice, in
-two sessions, the second time on a fresh machine from commit 63253c4, whose
-flow files are those of d48bc84. Flow, views and sign-off figures came out
-the same both times at six threads.
+64ff763), with the ECO stage in the chain, on 2026-12-22. The layouts were
+built twice, the second time from an empty build folder at commit 63253c4,
+whose flow files are those of d48bc84. Flow, views and sign-off figures came
+out the same both times at six threads.
 
 Flow
 ----
@@ -33,7 +33,7 @@ Sign-off
 --------
 
 ``signoff run`` whole at the tile, eight threads, ``--record`` (33 minutes,
-the same figures in both sessions)::
+the same figures on both builds)::
 
     mle_tile  PASS  size         2 of 2 items passed
     mle_tile  PASS  slack        39 of 39 items passed
@@ -46,18 +46,19 @@ the same figures in both sessions)::
 Setup +0.254 ns at the slow corner, hold +0.107 ns at the fast one, 167.6 mW
 on the workload, static drop 0.055%, 130,840 synthesized cells.
 
-The top's whole run of the first session recorded its figures in
+The top's whole run on the first build recorded its figures in
 ``signoff.csv`` (setup +0.663 ns, hold +0.116 ns, 710.2 mW), but its report
-was lost with that machine before it was read. The second session's run on
-the same layout failed on DRC and was stopped there::
+was not kept, and its DRC result is not known. The whole run on the second
+build (commit 63253c4) of the same layout failed on DRC and was stopped
+there::
 
     mle_top   FAIL  drc          3 of 4 items passed, 600 s
               fail rule/NW.b1: 448 of '5.1.NW.b1 : Min. PWell width between NWell regions
               (different net) is 1.8 um' at (419.86, 1897.56) in mle_top, ...
 
 The kit's extra DRC rules at the tile (``signoff/mle_tile_extra_rules.toml``,
-``--only decks``): the first session's run passed (drc 3 of 3, 7,195 s; lvs
-pass). The second session's run on the same GDS is recorded in run 005.
+``--only decks``): the run on the first build passed (drc 3 of 3, 7,195 s;
+lvs pass). The run on the second build's GDS is recorded in run 005.
 
 Cause and fix
 -------------

@@ -3,8 +3,8 @@ Run 005: whole sign-off of both levels and release 1.0
 
 The layouts of release 1.0: the tile of run 004, unchanged, and the top
 rebuilt by the flow of commit 0b26969, whose rows keep 2.5 um from the
-memories' pin edges (run 004's NW.b1 miss). Both were built on a fresh
-machine at six threads, with the ECO stage in the chain, and ``signoff run``
+memories' pin edges (run 004's NW.b1 miss). Both were built from an empty
+build folder at six threads, with the ECO stage in the chain, and ``signoff run``
 was taken whole at each level with eight threads and ``--record``, the tile
 first (33 minutes) and the top on the tile's report (15 minutes).
 

@@ -21,7 +21,7 @@ run  level   stage reached   WNS (ns)   TNS (ns)   hold (ns)   overflow        D
 
 Records: ``001_first_layouts.rst``, ``002_tile_signoff_1.rst``,
 ``003_final_signoff.rst``, ``004_new_outlines_signoff.rst``,
-``005_release_1_0.rst``. Run 004's top DRC count is that of its second
-session's run (rule NW.b1). ``signoff.csv`` holds the main figures of the
+``005_release_1_0.rst``. Run 004's top DRC count is that of its run on the
+second build, at commit 63253c4 (rule NW.b1). ``signoff.csv`` holds the main figures of the
 last recorded sign-off of each level, which sign-off's ``record`` check
 compares later runs with.
