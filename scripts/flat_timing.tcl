@@ -34,6 +34,6 @@ foreach side {max min} {
 }
 puts "flat: paths in $report"
 
-set worst [expr {min($setup_wns, $hold_wns)}]
-puts [format "flat_slack_%s_ns %.3f" $corner $worst]
-exit [expr {$worst < 0 ? 1 : 0}]
+puts [format "flat_setup_%s_ns %.3f" $corner $setup_wns]
+puts [format "flat_hold_%s_ns %.3f" $corner $hold_wns]
+exit [expr {min($setup_wns, $hold_wns) < 0 ? 1 : 0}]
