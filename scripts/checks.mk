@@ -79,5 +79,8 @@ check-scan:
 		--top-netlist $(CHECK_TOP)/$(CHECK_STAGE).v --top-chains $(CHECK_TOP)/scan_chains.txt || status=$$?; \
 	exit $$status
 
+# the workload's log comes from the testbench in Verilator, which a clean
+# checkout has not run yet
 check-fit-latency:
+	BENCH_ONLY=verilator bash tests/run_bench.sh
 	$(PYTHON) scripts/fit_latency.py $(FIT_LATENCY_LOG)
