@@ -22,6 +22,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/pictures.mk
 
 .PHONY: synth lint bench model equiv equiv-tile equiv-top signoff ci
 
