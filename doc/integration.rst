@@ -5,13 +5,13 @@ Trachyte-MLE is delivered to the chip as one hard macro, ``mle_top``, in IHP
 SG13G2. The four fitting tiles (``mle_tile``) and the sixteen SRAMs are
 inside it and need no handling at the chip level, though the views of both
 levels are delivered. The block's ports, registers and protocols are
-specified in ``interface.rst``. Release 1.0 is not signed off: the tile's
+specified in ``interface.rst``. Release 1.1 is not signed off: the tile's
 mutation score stays open (see the README).
 
 Figures taken from a layout name the run that made it. The present figures
-come from the layouts of run 005 (``runs/005_release_1_0.rst``), the
-layouts of release 1.0, whose tile is that of run 004 unchanged. The pin
-and supply tables are generated from the block's abstract by
+come from the layouts of run 006 (``runs/006_release_1_1.rst``), the
+layouts of release 1.1, which the flow of commit 09479b2 built at both
+levels. The pin and supply tables are generated from the block's abstract by
 ``make pin-table`` and are refreshed with the layout.
 
 Placement
@@ -26,7 +26,7 @@ formatter. The block is characterized as built, without rotation or mirror.
 =======================  ===================================================
 item                     value
 =======================  ===================================================
-outline                  6,805.92 x 2,271.78 um (run 005)
+outline                  6,805.92 x 2,271.78 um (run 006)
 core                     3.84 um inside the west and east edges, 3.78 um
                          inside the south and north edges
 signal pins              261, on Metal3, 0.2 um wide and 1 um deep at the
@@ -120,14 +120,14 @@ their drops add. The chip's own drop to the block's straps is outside this
 budget and must be budgeted by the chip.
 
 =====  =====================  ======================================
-level  share of the 3% limit  static drop at sign-off (run 005)
+level  share of the 3% limit  static drop at sign-off (run 006)
 =====  =====================  ======================================
-top    1% (12 mV)             0.160% (1.92 mV), an estimate
+top    1% (12 mV)             0.166% (2.00 mV), an estimate
                               with the tiles as abstracts
 tile   2% (24 mV)             0.055% (0.65 mV)
 =====  =====================  ======================================
 
-The power figure below is that of the sign-off power check on run 005, at
+The power figure below is that of the sign-off power check on run 006, at
 the typical corner (1.20 V, 25 C) with typical parasitics. Its activity is
 the testbench's ``workload`` run, the sustained workload at one fit every
 275 cycles of ``clk`` at 155 MHz, over 91.9 us of simulated time. Each tile
@@ -138,7 +138,7 @@ part                               power
 =================================  ========
 four tiles                         671 mW
 sixteen SRAMs                      10 mW
-top's own cells (by difference)    30 mW
+top's own cells (by difference)    29 mW
 block                              710 mW
 =================================  ========
 
@@ -159,7 +159,7 @@ ring_clk    40 ns, 25 MHz           40 ns, 25 MHz            1.2 / 0.05 ns
 
 The insertion delay from each clock pin to the block's registers (the tiles'
 included) is given below, from the delivered netlists and parasitics of run
-005, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The mean is
+006, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The mean is
 midway between the early and late arrival of each register, as the port
 budgets count it. The SRAMs' clock pins run early on purpose and are left
 out. The Liberty views carry the clock tree delay as clock tree paths on
@@ -169,10 +169,10 @@ out. The Liberty views carry the clock tree delay as clock tree paths on
 clock       corner  registers  mean (ns)  earliest    latest
                                           (ns)        (ns)
 ==========  ======  =========  =========  ==========  ==========
-clk         slow    65,768     4.48       4.07        4.79
-clk         fast    65,768     1.79       1.64        1.91
-ring_clk    slow    5,023      1.90       1.71        2.03
-ring_clk    fast    5,023      0.85       0.79        0.91
+clk         slow    65,768     4.50       4.07        4.82
+clk         fast    65,768     1.79       1.63        1.91
+ring_clk    slow    5,023      1.90       1.69        2.03
+ring_clk    fast    5,023      0.84       0.78        0.89
 ==========  ======  =========  =========  ==========  ==========
 
 Every port budget counts from the mean clock arrival at the block's
@@ -304,7 +304,7 @@ Test
 Every flop is a scan flop. The chains run west to east through the feeder,
 the four tiles and the collector, from ``scan_in`` and ``scan_ring_in`` on
 the west edge to ``scan_out`` and ``scan_ring_out`` on the east edge. The
-lengths below are those of run 005's stitching (``scan_chains.txt`` of each
+lengths below are those of run 006's stitching (``scan_chains.txt`` of each
 level), the top's part plus four times the tile's.
 
 ============================  ========  ================================
@@ -338,6 +338,30 @@ the macro's BIST port is tied off (``A_BIST_EN`` and the other ``A_BIST_*``
 inputs low), ``A_DLY`` is tied to 1 as the macro's datasheet asks, and every
 bit is written (``A_BM`` all ones). The registers at every SRAM input and
 output are on the chains.
+
+Physical verification
+---------------------
+
+Sign-off runs the kit's DRC and LVS decks on the final GDS of each level,
+the top with the tiles and the SRAMs as black boxes, and both levels pass
+them in run 006.
+
+In the wells deck of the top's sign-off run, 1,040 NW.b1 markers lie inside
+the eight memories of banks 0 and 3, 130 in each macro, and sign-off sets
+them aside as inside the kit's macro. They are not in the layout. The kit's
+deck, run with the same switches by ``scripts/macro_wells.py``, finds no
+marker on the SRAM's GDS alone, as built (N), turned as in banks 0 and 2
+(W) or as in banks 1 and 3 (FW), and none on the top's final GDS cut around
+all sixteen memories. The markers arise only where the memories are checked
+as black boxes without their devices. The array's NWell strips of banks 0
+and 3 are then kept without their taps, each strip becomes a net of its own
+1.66 um from its neighbours, and these macros turn their array edges toward
+the top's rows. The strips of banks 1 and 2, which face each other across
+4.58 um without rows, are left out. The layout needs no change.
+
+The script repeats these runs in 65 s (run 006)::
+
+    $PYTHON_EXE scripts/macro_wells.py --reference build/signoff/mle_top/drc/checked.gds
 
 Views
 -----
@@ -380,10 +404,10 @@ The platform has one set of extraction rules, the nominal one, so the
 parasitics are extracted once. The slow and fast files take its capacitance
 up and down by 12%, as the sign-off extraction does, with the resistance as
 extracted. The extraction is the flow's own. Sign-off extracts the same
-layout with another extractor. In run 005 the worst setup slack of the tile
+layout with another extractor. In run 006 the worst setup slack of the tile
 at the slow corner reads 0.257 ns with the delivered parasitics against
-0.254 ns with sign-off's, and hold at the fast corner 0.114 ns against
-0.107 ns.
+0.254 ns with sign-off's, and hold at the fast corner 0.111 ns against
+0.101 ns.
 
 The SDC of each mode is the project's constraint file
 (``constraints/mle_LEVEL_MODE.sdc``) as the integrator reads it. The
@@ -409,10 +433,10 @@ Read-back
 
 ``make views`` reads each view back once and fails when a read fails. The
 report is ``build/views/reports/readback.txt``. The figures below are from
-the views of run 005's layouts.
+the views of run 006's layouts.
 
 =========  ============================================  ================================
-view       read by                                       result (run 005)
+view       read by                                       result (run 006)
 =========  ============================================  ================================
 LEF        a fresh database, with the kit's technology   both levels read, sizes and pins
            and cell LEFs, and for the top the SRAM's     as in the layout
@@ -440,9 +464,9 @@ comparison                         corner  setup, largest   hold, largest
 tile model, 521 ports              slow    -0.011 ns        -0.003 ns
 tile model, 521 ports              fast    -0.006 ns        +0.002 ns
 tile model in the top, 30 edges    slow    -0.011 ns        +0.003 ns
-tile model in the top, 30 edges    fast    -0.006 ns        -0.002 ns
-top model, 255 ports               slow    -0.009 ns        -0.006 ns
-top model, 255 ports               fast    -0.002 ns        -0.002 ns
+tile model in the top, 30 edges    fast    -0.006 ns        -0.003 ns
+top model, 255 ports               slow    -0.010 ns        -0.005 ns
+top model, 255 ports               fast    -0.002 ns        -0.001 ns
 =================================  ======  ===============  ===============
 
 A difference is the model's slack minus the netlist's. The typical models
@@ -452,10 +476,10 @@ models carry no maximum-delay bound for them. Their recovery arcs read up to
 paths at the slow corner.
 
 With the delivered constraints, netlists and parasitics the whole block
-(flat) has 0.345 ns of setup slack at the slow corner and 0.106 ns of hold
-slack at the fast one in the functional mode, and 16.38 and 0.106 ns in the
-shift mode (run 005). The top's own paths, with the tiles' models, have
-0.656 ns of setup slack at the slow corner and 0.106 ns of hold slack at the
+(flat) has 0.345 ns of setup slack at the slow corner and 0.111 ns of hold
+slack at the fast one in the functional mode, and 16.10 and 0.111 ns in the
+shift mode (run 006). The top's own paths, with the tiles' models, have
+0.716 ns of setup slack at the slow corner and 0.138 ns of hold slack at the
 fast one. These top figures rest on the tiles' abstracts and are estimates,
 as are the top's sign-off slack and static drop. The flat figures are not.
 The tile views that the flow writes for the top take the same corner

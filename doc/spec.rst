@@ -505,6 +505,21 @@ utilization asks for a core of 3.28 mm2. The height stays at 2,215.08 um
 top's row, and the core is 1,480.32 um wide (3,084 sites). The die is
 1,486.08 x 2,222.64 um (3.30 mm2).
 
+.. figure:: ../runs/mle_tile_units.png
+   :width: 60%
+
+   The tile's placement (run 006) with its cells coloured by unit, from
+   ``make picture-tile-units``. The solver fills the south-west, the pixel
+   engines and sums the east half around the start estimate, the edge unit
+   and the settings the north-west, and the bus registers stand behind the
+   west pins. The pixel store and the erf tables are grey.
+
+.. figure:: ../runs/mle_tile_routed.png
+   :width: 60%
+
+   The routed tile (run 006), signal wires on Metal2 to Metal4, from
+   ``make picture-tile-routed``.
+
 The bus pins stand on Metal3 on the west and east edges, each east pin at
 the height of its west pin, so every bus crosses a tile and a channel as
 straight wires. The clock, reset and test pins stand on the north edge. The
@@ -569,6 +584,14 @@ the dispatcher and the window bus register share the strip, and the rest of
 the feeder fills the band north of the stack. The window link enters on the
 west edge south of the stack, the ring and scan inputs north of it, and the
 clocks, resets and test inputs in the corridor.
+
+.. figure:: ../runs/mle_top_west.png
+   :width: 40%
+
+   The top's west region (run 006), from ``make picture-top-west``: the four
+   bank columns, the two 43.94 um pin channels between banks 0 and 1 and
+   between banks 2 and 3, the strip east of the memories and the west edge
+   of tile 0.
 
 The memory clock comes from a driver in each bank's channel, halfway up the
 column, fed by one driver in the strip at the same height, which hangs from
