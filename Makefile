@@ -23,6 +23,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/pictures.mk
+include tests/formal/formal.mk
 
 .PHONY: synth lint bench model equiv equiv-tile equiv-top signoff ci
 
