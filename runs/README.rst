@@ -17,11 +17,13 @@ run  level   stage reached   WNS (ns)   TNS (ns)   hold (ns)   overflow        D
 004  top     sign-off        +0.663     0          +0.116      0               448    0.31 mm2
 005  tile    sign-off        +0.254     0          +0.107      0               0      2.24 mm2
 005  top     sign-off        +0.545     0          +0.098      0               0      0.32 mm2
+006  tile    sign-off        +0.254     0          +0.101      0               0      2.24 mm2
+006  top     sign-off        +0.565     0          +0.124      0               0      0.32 mm2
 ===  ======  ==============  =========  =========  ==========  ==============  =====  ===========
 
 Records: ``001_first_layouts.rst``, ``002_tile_signoff_1.rst``,
 ``003_final_signoff.rst``, ``004_new_outlines_signoff.rst``,
-``005_release_1_0.rst``. Run 004's top DRC count is that of its run on the
-second build, at commit 63253c4 (rule NW.b1). ``signoff.csv`` holds the main figures of the
-last recorded sign-off of each level, which sign-off's ``record`` check
-compares later runs with.
+``005_release_1_0.rst``, ``006_release_1_1.rst``. Run 004's top DRC count
+is that of its run on the second build, at commit 63253c4 (rule NW.b1).
+``signoff.csv`` holds the main figures of the last recorded sign-off of
+each level, which sign-off's ``record`` check compares later runs with.
