@@ -212,6 +212,18 @@ final GDS around all sixteen memories; 1,040 in sign-off's checked GDS, in
 which the memories are black boxes whose array NWell strips have no taps.
 The layout needs no change.
 
+The kit's extra DRC rules
+-------------------------
+
+Each level's final GDS was run with ``extra_rules`` on, in a run of its own
+(``signoff/mle_LEVEL_extra_rules.toml``, ``--only decks``, two threads),
+beside the release runs::
+
+    mle_top   PASS  lvs          11 of 11 items passed, 615 s
+    mle_top   PASS  drc          3 of 3 items passed, 2051 s
+
+The tile's run had not ended when this record was written.
+
 Release runs
 ------------
 
