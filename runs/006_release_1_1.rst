@@ -219,10 +219,10 @@ Each level's final GDS was run with ``extra_rules`` on, in a run of its own
 (``signoff/mle_LEVEL_extra_rules.toml``, ``--only decks``, two threads),
 beside the release runs::
 
+    mle_tile  PASS  lvs          9 of 9 items passed, 1156 s
+    mle_tile  PASS  drc          3 of 3 items passed, 5949 s
     mle_top   PASS  lvs          11 of 11 items passed, 615 s
     mle_top   PASS  drc          3 of 3 items passed, 2051 s
-
-The tile's run had not ended when this record was written.
 
 Release runs
 ------------

@@ -53,7 +53,7 @@ both levels) and give the same sign-off figures at the pinned thread count.
 | static IR drop | 3% (2% tile, 1% top) | 0.055% (tile), 0.166% (top), supplies ideal at the pins | met |
 | power, workload | reported | 167.6 mW a tile, 710 mW the block (typical corner) | reported |
 | DRC, LVS, main rules | clean | 0 markers and LVS pass at both levels | met |
-| DRC, kit's extra rules | clean | top: drc 3 of 3 and lvs pass (`--only decks`, `extra_rules` on); tile: see Release 1.1 | met at the top |
+| DRC, kit's extra rules | clean | drc 3 of 3 and lvs pass at both levels (`--only decks`, `extra_rules` on) | met |
 | global route | no overflow | 0 at both levels | met |
 | mutation score | 26 of 30 (85%) | 24 of 30 (tile), 28 of 30 (top) | open at the tile |
 
@@ -97,10 +97,8 @@ run 006's whole runs and own checks.
 A release of over 10,000 cells leaves the kit's extra DRC rules out. They
 were run on each level's final GDS in a run of their own (`--only decks`
 with `extra_rules` on), with the tiles and SRAMs as black boxes in the
-top's run, as in its main run.
-The top passed them (drc 3 of 3 in 2,051 s, lvs pass). The tile's run on
-run 006's GDS had not ended when this was written; run 005's tile GDS,
-the same layout before the ECO stage, passed them (drc 3 of 3 in 5,893 s).
+top's run, as in its main run: drc 3 of 3 and lvs passed at the tile
+(5,949 s) and at the top (2,051 s).
 
 Items that stay open:
 
