@@ -169,16 +169,35 @@ to 12. The head beat carries the window header in bits 63:0 (reserved bits
 zero), the pass number (0 to 10) in bits 67:64 and the slot (0 to 2) in bits
 69:68. Pixel word ``w`` carries pixels ``4w`` to ``4w + 3``, pixel ``4w + q``
 in bits ``32q + 31 : 32q`` as ``{g, d}``. Pixels 49 to 51 are zero. Between beats
-``wb_*_valid`` and ``wb_*_sel`` are low and ``wb_*_data`` holds its last
-value.
+``wb_*_valid``, ``wb_*_head`` and ``wb_*_sel`` are low and ``wb_*_data``
+holds its last value. A beat goes on east of its own tile with ``sel``
+clear.
+
+The compute reset clears a tile's valid, head and select registers. The data
+register has no reset and takes ``wb_in_data`` at every edge of ``clk``, in
+reset too, so ``wb_out_data`` is always ``wb_in_data`` one cycle late.
 
 Result bus
 ----------
 
-The result bus runs from ``u_tile_0`` to the collector. A tile's result-bus
-register takes the tile's own word when it has one and ``rb_in_*`` otherwise.
-The schedule keeps the two apart. A tile that finds ``rb_in_valid`` high in a
-cycle of its own word fails an assertion.
+The result bus runs from ``u_tile_0`` to the collector. The top ties
+``rb_in_valid``, ``rb_in_first`` and ``rb_in_data`` of ``u_tile_0`` to zero.
+A tile sends each fit as the six words of the result port on consecutive
+cycles, with ``rb_out_valid`` high on each and ``rb_out_first`` high on
+word 0 only.
+
+A tile's result-bus register takes the tile's own word when it has one.
+Otherwise it takes ``rb_in_valid``, ``rb_in_first`` and ``rb_in_data`` as they
+are, whether ``rb_in_valid`` is high or not, so in a cycle without an own
+word ``rb_out_*`` repeats ``rb_in_*`` of the cycle before. Because of the tie
+at ``u_tile_0``, every cycle without a word carries ``rb_*_first`` low and
+``rb_*_data`` zero on every segment of the bus. The schedule keeps own and
+passing words apart. A tile that finds ``rb_in_valid`` high in a cycle of its
+own word sends its own word, loses the passing one and fails an assertion.
+
+The compute reset clears a tile's valid and first registers. The data
+register has no reset, and in reset it takes ``rb_in_data`` because the tile
+sends no word of its own then.
 
 Configuration ring
 ------------------
@@ -200,11 +219,14 @@ The nodes are the feeder (hop 0), ``u_tile_0`` to ``u_tile_3`` (hops 1 to 4)
 and the collector (hop 5), in ring order west to east, each with one flit
 register. A node performs a flit only when ``valid`` is set, ``ack`` is clear
 and ``hop`` is zero. It then sets ``ack`` and, for a read, replaces ``data``.
-It decrements ``hop`` only while ``ack`` is clear and ``hop`` is not zero.
-Every other flit passes unchanged, so an all-zero flit is idle. A flit that
-leaves ``ring_out`` with ``ack`` clear was addressed to no node. A read of an
-unmapped address returns zero and a write to one is dropped, both
-acknowledged.
+It decrements ``hop`` only when ``valid`` is set, ``ack`` is clear and
+``hop`` is not zero. Every other flit passes unchanged. A flit with ``valid``
+clear therefore crosses every node untouched whatever its other fields, and
+an all-zero flit is idle. A flit that leaves ``ring_out`` with ``ack`` clear
+was addressed to no node. A read of an unmapped address returns zero and a
+write to one is dropped, both acknowledged. In the same way a read of a
+register of type W (``command``) returns zero and a write to a register of
+type R is dropped, both acknowledged and without effect.
 
 Feeder registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,9 +309,15 @@ tile reports can leave a tile on the old settings while traffic runs.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a reset
-synchronizer of its own domain, once in the top and once in each tile. In
-``test_mode`` the synchronizers pass the reset port directly.
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer of its own domain, once in the top and once in each tile. The
+logic behind it stays in reset through the first two rising edges of its
+clock at which the port is high, and runs from the third. A beat on the link
+or a flit on ``ring_in`` that is sampled at one of the first two edges is
+treated as one sent during the reset, and one sampled at the third is taken.
+A port that rises close to an edge can be released one edge later, in the top
+and in each tile independently. In ``test_mode`` the synchronizers pass the
+reset port directly, so the logic runs from the first edge.
 
 ``rst_n`` alone discards every window in the banks and every fit in flight,
 stops the result port in the cycle after it is asserted (a fit can be cut
@@ -299,10 +327,22 @@ After the release the credits follow as under Window link. A request that is
 high when the compute side leaves reset is acknowledged without a copy, and
 ``defaults`` reads set in the next snapshot until an apply succeeds.
 
-``ring_rst_n`` alone loses the flits in flight, resets every ring register
-(settings to their defaults, ``busy``, ``done``, ``refused`` and snapshots to
-zero, ``pause`` to zero) and lowers the request. The compute side then lowers
-the acknowledge. Fits continue with the applied settings.
+From the assertion of ``rst_n`` the valid, head, select and first registers
+of both buses read zero, as do the feeder's window-bus data and the
+collector's port register. The tiles' data registers follow their west
+inputs, so ``u_tile_k`` drives zero data on both buses from the
+``(k + 1)``-th edge of ``clk`` after the assertion at the latest, and its
+last data until then (unknown after power-up). After the release both buses
+stay at zero until the first beat or word.
+
+``ring_rst_n`` alone clears the flit register of every node as it falls,
+so the flits in flight are lost and ``ring_out`` carries the idle flit while
+``ring_rst_n`` is low. The flit registers stay clear, whatever ``ring_in``
+carries, until the ring logic runs again after the release. It also resets
+every other ring register (settings to their defaults, ``busy``, ``done``,
+``refused`` and snapshots to zero, ``pause`` to zero) and lowers the
+request. The compute side then lowers the acknowledge. Fits continue with the
+applied settings.
 
 No port accepts a transfer while the logic behind it is in reset. Beats on
 the link during the compute reset are discarded and uncounted, and flits
