@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before any design work, and a
 second set of cases was worked through it later. Each row gives the case that
 failed on the plan, its severity, the fix now in the specification and the
 test or run that covers it. Rows R1 to R11 come from the first review, S1
-to S4 from the second, and F1 to F12 from the review of the outlines for 68%
-and 62% (tile 1,486.08 um wide, the top's memories turned into columns).
+to S4 from the second, F1 to F12 from the review of the outlines for 68%
+and 62% (tile 1,486.08 um wide, the top's memories turned into columns), and
+A1 to A11 from the review of the tile's area and power plan
+(``recovery.rst``) before its RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,90 @@ and 62% (tile 1,486.08 um wide, the top's memories turned into columns).
      - ``A_REN`` is the inverse of the registered ``A_WEN``, which the
        specification now says.
      - run ``workload`` (reads and writes through the macro's model)
+   * - A1
+     - Stage A's ``E`` and ``z`` files load all twenty sums in parallel at
+       ``t0 + 134``, and the sums take the next pass's first addend at the
+       next edge. A latch word opened in the cycle after the load would
+       take that addend.
+     - high
+     - The 48-bit words of ``E`` and ``z`` stay flops. A write register
+       for them would cost as much as the flops.
+     - run ``workload`` (every pass of three occupied slots)
+   * - A2
+     - The edge tables are shift registers. As latch words opened
+       together, every word would take the write register's value in one
+       write.
+     - high
+     - The tables are written by address, one word a value, before they
+       become latch words.
+     - unit test ``tb_pixel_path``, run ``workload``
+   * - A3
+     - The plan's own total misses the area target, and the corrections of
+       A1 and A4 widen the gap.
+     - high
+     - The budget is redone (about 1,850,000 um2), and the miss is stated
+       in the plan and, if it stands, in the pending list.
+     - run 007 (sign-off's ``cell_area_um2``)
+   * - A4
+     - One write register a stage loses a write: stage A writes ``L`` and
+       ``E`` in one cycle (program A steps 27 to 36), stage B ``z`` from
+       the multiplier and the adder (program B step 11).
+     - high
+     - Each producer has a write register of its own, and a word's source
+       select is registered.
+     - unit tests ``tb_solver_pass`` and ``tb_solver_fit``
+   * - A5
+     - A ring reset in the half cycle in which the held copy is open
+       clears it with the ring registers while the request still rises, so
+       the defaults would be applied as a written set. The held ``apply``
+       bit taken from the ring's write data without a write register would
+       read the next flit.
+     - medium
+     - The request rises one ring cycle after the held copy is loaded, so
+       the reset drops it too, and the ``apply`` bit stays a flop.
+     - runs ``apply_reset`` and ``ring_reset``
+   * - A6
+     - The timing case quoted the stores' own slack. The latch adds a full
+       D to Q delay (0.39 to 0.44 ns), and the readers have 0.51 ns (stage
+       B's operand) and 0.59 ns (start estimate).
+     - medium
+     - The risk names the readers' slack, and the layout's repair and
+       sign-off's slack check decide.
+     - run 007, ``slack``
+   * - A7
+     - About 6,600 state bits leave the chains, with every gate open in
+       shift mode. The settings' crossing entry no longer holds in shift
+       mode.
+     - medium
+     - The test of the arrays by two capture cycles is stated, and the
+       crossing gets a shift-mode entry.
+     - run 007, ``crossings``, ``make check-scan``
+   * - A8
+     - The assertion on ``table_ready`` does not see a write into the
+       table that the engines read.
+     - medium
+     - A second assertion fails on such a write.
+     - run ``workload``, unit test ``tb_pixel_path``
+   * - A9
+     - Sign-off compares the netlist with the new RTL only, so bit-
+       exactness with release 1.1 needs a proof of its own.
+     - medium
+     - ``tools/equiv_release.sh`` compares a module of the working RTL
+       with release 1.1's from reset. Where it gives no answer, the
+       specification says so beside the unit.
+     - ``make equiv-release``
+   * - A10
+     - The latch's simulation model cannot go into the locked testbench
+       folder, and an ``always_latch`` model gives a flop the new value at
+       the latch's opening edge.
+     - low
+     - Sign-off models the kit's cell itself. The project's simulations
+       take ``tests/models/sg13g2_dlhrq_1.sv``, written with non-blocking
+       assignment.
+     - sign-off ``bench`` and ``gatesim``, ``tests/run_bench.sh``
+   * - A11
+     - Mutants whose effect passes through a latch array are less often
+       proved harmless, so the mutation score can fall.
+     - low
+     - None in the design. Survivors get better tests or unit proofs.
+     - sign-off ``mutants``
