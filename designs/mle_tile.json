@@ -15,6 +15,7 @@
     "rtl/mle_fp_to_fixed.sv",
     "rtl/mle_handshake_compute.sv",
     "rtl/mle_handshake_ring.sv",
+    "rtl/mle_latch.sv",
     "rtl/mle_mul18.sv",
     "rtl/mle_pixel_engine.sv",
     "rtl/mle_pixel_path.sv",

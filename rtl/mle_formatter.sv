@@ -1,6 +1,7 @@
 module mle_formatter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         result_valid,
   input  logic [1:0]   result_slot,
   input  logic [159:0] result_params,

@@ -3,6 +3,7 @@ module mle_pixel_path
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      pass_start,
   input  logic [1:0]                pass_slot,
   input  logic [3:0]                pass_number,
@@ -133,14 +134,50 @@ module mle_pixel_path
   end
 
 
-  // pixel buffer, written word by word and read one pixel a cycle
-  logic [31:0] pixel_store [PIXELS];
+  // pixel buffer, a latch word for each bus word, read one pixel a cycle.
+  // A word opens in the cycle after its write and takes the write register,
+  // so it changes at the edge at which a flop would.
+  localparam int PIXEL_WORDS = (PIXELS + 3) / 4;
 
-  for (genvar i = 0; i < PIXELS; i++) begin : g_pixel
-    always_ff @(posedge clk) begin
-      if (pixel_valid && pixel_word == 4'(i / 4)) begin
-        pixel_store[i] <= pixel_data[32 * (i % 4) +: 32];
-      end
+  logic         pixel_write_clock;
+  logic [127:0] pixel_write_data;
+  logic [31:0]  pixel_store [PIXELS];
+
+  mle_clock_gate u_pixel_write_gate (
+    .clk     (clk),
+    .enable  (pixel_valid),
+    .scan_en (scan_en),
+    .gclk    (pixel_write_clock)
+  );
+
+  always_ff @(posedge pixel_write_clock) begin
+    pixel_write_data <= pixel_data;
+  end
+
+  for (genvar w = 0; w < PIXEL_WORDS; w++) begin : g_pixel_word
+    localparam int COUNT = PIXELS - 4 * w < 4 ? PIXELS - 4 * w : 4;
+
+    logic                word_clock;
+    logic [32*COUNT-1:0] word_value;
+
+    mle_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (pixel_valid && pixel_word == 4'(w)),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    mle_latch #(
+      .WIDTH (32 * COUNT)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (1'b1),
+      .d       (pixel_write_data[32*COUNT-1:0]),
+      .q       (word_value)
+    );
+
+    for (genvar i = 0; i < COUNT; i++) begin : g_pixel
+      assign pixel_store[4 * w + i] = word_value[32 * i +: 32];
     end
   end
 

@@ -1,6 +1,7 @@
 module mle_solver (
   input  logic                                            clk,
   input  logic                                            rst_n,
+  input  logic                                            scan_en,
   input  logic [mle_pkg::SETTINGS*32-1:0]                 settings,
 
   input  logic                                            sums_valid,

@@ -184,6 +184,7 @@ module mle_tile (
   mle_pixel_path u_pixel_path (
     .clk            (pixel_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pass_start     (pass_start),
     .pass_slot      (pass_slot),
     .pass_number    (pass_number),
@@ -216,6 +217,7 @@ module mle_tile (
   mle_solver u_solver (
     .clk            (solver_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .settings       (settings),
     .sums_valid     (sums_valid),
     .sums_slot      (sums_slot),
@@ -248,6 +250,7 @@ module mle_tile (
   mle_formatter u_formatter (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .result_valid  (result_valid),
     .result_slot   (result_slot),
     .result_params (result_params),
@@ -299,6 +302,7 @@ module mle_tile (
   mle_tile_settings u_settings (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_core_rst_n),
     .ring_access (ring_access),

@@ -1,6 +1,7 @@
 module mle_tile_settings (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            ring_clk,
   input  logic                            ring_rst_n,
   input  logic                            ring_access,

@@ -94,3 +94,9 @@ what = "constant_output"
 names = ["wb_out_sel[3]"]
 reason = "the window-bus select is shifted down one place through the tile, and the top bit is the zero shifted in"
 
+
+# latch stores
+[[allow]]
+what = "latch"
+names = ["*.u_latch.g_bit*"]
+reason = "the stores are latch arrays: each word opens through its own clock gate in the cycle after its write and takes a value that stands still through that half cycle"

@@ -30,6 +30,7 @@ fi
   echo "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo tb/sg13g2_slgcp_1.sv
+  echo tests/models/sg13g2_dlhrq_1.sv
   echo tb/mle_tb_pkg.sv
   echo tb/mle_tb.sv
 } > "$build/files.f"
