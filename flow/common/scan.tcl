@@ -56,16 +56,23 @@ proc scan_replace_flops {} {
     incr count
   }
 
+  # the stores' latches stay out of the chains
   set plain 0
+  set latches 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] == "CORE" && [$master isSequential] && ![scan_is_flop $inst]
-        && [$master findMTerm GCLK] == "NULL"} {
+    if {[$master getType] != "CORE" || ![$master isSequential] || [scan_is_flop $inst]
+        || [$master findMTerm GCLK] != "NULL"} {
+      continue
+    }
+    if {[string match sg13g2_dlhrq_* [$master getName]]} {
+      incr latches
+    } else {
       incr plain
       puts "scan: no scan twin for [$inst getName] ([$master getName])"
     }
   }
-  puts "scan: $count flops replaced, $plain sequential cells left without scan"
+  puts "scan: $count flops replaced, $latches latches kept, $plain other sequential cells left without scan"
 }
 
 # clock domains
@@ -102,7 +109,7 @@ proc scan_flops_by_clock {} {
           if {[[$iterm getMTerm] getName] == "CLK"} {
             lappend flops $inst
           }
-        } elseif {[$master getType] == "CORE"} {
+        } elseif {[$master getType] == "CORE" && (![$master isSequential] || [$master findMTerm GCLK] != "NULL")} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
               lappend queue [$output getNet]
