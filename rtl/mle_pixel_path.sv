@@ -46,15 +46,11 @@ module mle_pixel_path
     return (requests & (requests - 4'd1)) == '0;
   endfunction
 
-  // slots above 2 and positions above 13 read as slot 2 and zero
-  function automatic logic [17:0] entry(input logic [SLOTS-1:0][13:0][17:0] values, input logic [1:0] slot,
+  // positions above 13 read as zero
+  function automatic logic [17:0] entry(input logic [1:0][13:0][17:0] values, input logic select,
                                         input logic [3:0] position);
     logic [15:0][17:0] bank;
-    case (slot)
-      2'd0: bank = {36'd0, values[0]};
-      2'd1: bank = {36'd0, values[1]};
-      default: bank = {36'd0, values[2]};
-    endcase
+    bank = {36'd0, values[select]};
     return bank[position];
   endfunction
 
@@ -196,21 +192,23 @@ module mle_pixel_path
     end
   end
 
-  // edge values and the three tables, x entries 0 to 6 then y entries 0 to 6
-  logic [1:0]                   edge_table_slot;
-  logic                         write_e;
-  logic                         write_de;
-  logic                         write_se;
-  logic signed [17:0]           value_e;
-  logic signed [17:0]           value_de;
-  logic signed [17:0]           value_se;
-  logic                         table_done;
-  logic                         table_saturated;
-  logic                         edge_busy;
-  logic [SLOTS-1:0][13:0][17:0] table_e;
-  logic [SLOTS-1:0][13:0][17:0] table_de;
-  logic [SLOTS-1:0][13:0][17:0] table_se;
-  logic [SLOTS-1:0]             slot_saturated;
+  // edge values and two tables for the three slots, x entries 0 to 6 then y
+  // entries 0 to 6
+  localparam int TABLES = 2;
+  localparam int ENTRIES = 14;
+  localparam int KINDS = 3;
+
+  logic [1:0]         edge_table_slot;
+  logic               write_e;
+  logic               write_de;
+  logic               write_se;
+  logic signed [17:0] value_e;
+  logic signed [17:0] value_de;
+  logic signed [17:0] value_se;
+  logic               table_done;
+  logic               table_saturated;
+  logic               edge_busy;
+  logic [SLOTS-1:0]   slot_saturated;
 
   mle_edge_unit u_edge (
     .clk             (clk),
@@ -234,19 +232,8 @@ module mle_pixel_path
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (edge_table_slot == 2'(s)) begin
-        if (write_e) begin
-          table_e[s] <= {value_e, table_e[s][13:1]};
-        end
-        if (write_de) begin
-          table_de[s] <= {value_de, table_de[s][13:1]};
-        end
-        if (write_se) begin
-          table_se[s] <= {value_se, table_se[s][13:1]};
-        end
-        if (table_done) begin
-          slot_saturated[s] <= table_saturated;
-        end
+      if (table_done && edge_table_slot == 2'(s)) begin
+        slot_saturated[s] <= table_saturated;
       end
     end
   end
@@ -261,6 +248,103 @@ module mle_pixel_path
         end else if (table_done && edge_table_slot == 2'(s)) begin
           table_ready[s] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // table of each slot. A new table is started 49 cycles before its own pass,
+  // 51 after the t0 of the latest pass, which reads until its t0 + 108. The
+  // pass before has finished its reads by then, so the new table goes to the
+  // table that the latest pass does not read, and two tables serve three
+  // slots.
+  logic             table_start;
+  logic [SLOTS-1:0] slot_table;
+  logic             pass_table;
+  logic             write_table;
+
+  function automatic logic table_of(input logic [SLOTS-1:0] tables, input logic [1:0] slot);
+    case (slot)
+      2'd0: return tables[0];
+      2'd1: return tables[1];
+      default: return tables[2];
+    endcase
+  endfunction
+
+  assign table_start = edge_valid && !edge_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_table <= '0;
+      pass_table <= 1'b0;
+      write_table <= 1'b0;
+    end else begin
+      if (pass_start) begin
+        pass_table <= table_of(slot_table, pass_slot);
+      end
+      if (table_start) begin
+        write_table <= !pass_table;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (edge_slot == 2'(s)) begin
+            slot_table[s] <= !pass_table;
+          end
+        end
+      end
+    end
+  end
+
+  // table words by address, a write register and an entry counter a kind.
+  // The edge values change at every edge, so each word takes the write
+  // register in the half cycle after its write.
+  logic [KINDS-1:0]                            table_write;
+  logic [KINDS-1:0][17:0]                      table_value;
+  logic [KINDS-1:0][17:0]                      write_value;
+  logic [KINDS-1:0][3:0]                       write_entry;
+  logic [KINDS-1:0][TABLES-1:0][ENTRIES-1:0][17:0] table_word;
+
+  assign table_write = {write_se, write_de, write_e};
+  assign table_value = {value_se, value_de, value_e};
+
+  for (genvar k = 0; k < KINDS; k++) begin : g_table_kind
+    logic value_clock;
+
+    mle_clock_gate u_value_gate (
+      .clk     (clk),
+      .enable  (table_write[k]),
+      .scan_en (scan_en),
+      .gclk    (value_clock)
+    );
+
+    always_ff @(posedge value_clock) begin
+      write_value[k] <= table_value[k];
+    end
+
+    always_ff @(posedge clk) begin
+      if (table_start) begin
+        write_entry[k] <= '0;
+      end else if (table_write[k]) begin
+        write_entry[k] <= write_entry[k] + 4'd1;
+      end
+    end
+
+    for (genvar t = 0; t < TABLES; t++) begin : g_table
+      for (genvar i = 0; i < ENTRIES; i++) begin : g_word
+        logic word_clock;
+
+        mle_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (table_write[k] && write_table == 1'(t) && write_entry[k] == 4'(i)),
+          .scan_en (scan_en),
+          .gclk    (word_clock)
+        );
+
+        mle_latch #(
+          .WIDTH (18)
+        ) u_latch (
+          .gate    (word_clock),
+          .reset_n (1'b1),
+          .d       (write_value[k]),
+          .q       (table_word[k][t][i])
+        );
       end
     end
   end
@@ -297,6 +381,7 @@ module mle_pixel_path
   logic [ENGINES-1:0][5:0] late_pixel_index;
   logic [5:0]              read_pixel;
   logic [1:0]              read_slot;
+  logic                    read_table;
   logic [2:0]              read_column;
   logic [2:0]              read_row;
   logic [31:0]             pixel_read;
@@ -327,10 +412,14 @@ module mle_pixel_path
   end
 
   assign pixel_read = read_pixel < 6'(PIXELS) ? pixel_store[read_pixel] : '0;
-  assign table_column = {entry(table_se, read_slot, 4'(read_column)), entry(table_de, read_slot, 4'(read_column)),
-                         entry(table_e, read_slot, 4'(read_column))};
-  assign table_row = {entry(table_se, read_slot, 4'd7 + 4'(read_row)), entry(table_de, read_slot, 4'd7 + 4'(read_row)),
-                      entry(table_e, read_slot, 4'd7 + 4'(read_row))};
+  // slots above 2 read as slot 2
+  assign read_table = table_of(slot_table, read_slot);
+  assign table_column = {entry(table_word[2], read_table, 4'(read_column)),
+                         entry(table_word[1], read_table, 4'(read_column)),
+                         entry(table_word[0], read_table, 4'(read_column))};
+  assign table_row = {entry(table_word[2], read_table, 4'd7 + 4'(read_row)),
+                      entry(table_word[1], read_table, 4'd7 + 4'(read_row)),
+                      entry(table_word[0], read_table, 4'd7 + 4'(read_row))};
 
   // start estimate from the early reads
   logic start_strobe;
@@ -466,14 +555,19 @@ module mle_pixel_path
   assign sums_saturated = pass_saturated | (sums_pass != '0 && table_flag);
 
   // pass starts are a pass apart, a slot's operands and table stay put while
-  // its pass is in the engines, the edge unit takes one table at a time, and
-  // the read ports see at most one request a cycle
+  // its pass is in the engines, the edge unit takes one table at a time, no
+  // table write reaches the table of a pass that reads one, such a pass reads
+  // the table written last, and the read ports see at most one request a
+  // cycle
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!pass_start || (!waiting && !(issuing && issue_count < COUNT_WIDTH'(PASS_CYCLES - FIRST_ISSUE))));
       assert (!operand_valid || !((issuing && operand_slot == issue_slot) || (draining && operand_slot == sums_slot)));
       assert (!edge_valid || !((issuing && edge_slot == issue_slot) || (draining && edge_slot == sums_slot)));
       assert (!edge_valid || !edge_busy);
+      assert (table_write == '0 || !(waiting && waiting_number != '0 && table_of(slot_table, waiting_slot) == write_table));
+      assert (table_write == '0 || !(issuing && issue_number != '0 && table_of(slot_table, issue_slot) == write_table));
+      assert (!pass_start || pass_number == '0 || table_of(slot_table, pass_slot) == write_table);
       assert (!operand_valid || operand_kn <= 5'd7);
       assert (at_most_one(4'({issue, late_pixel_read})));
       assert (at_most_one(4'({issue, late_table_read})));

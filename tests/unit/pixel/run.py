@@ -11,8 +11,10 @@ keeps the project's wrapper; --wrapper names another one.
 
 Vectors come from the reference model: model/unit_vectors.py writes the
 edge, engine and start vectors, make_path_vectors.py the pass schedules for
-one and two engines. One extra run feeds the two-engine path test a schedule
-with one expected sum off by one and passes only when that run fails.
+one and two engines, and one for two engines whose last fit has the tile to
+itself. Two extra runs of the two-engine path test pass only when the test
+fails: one with an expected sum off by one, and one in which each table is
+written into the table that the pass before it still reads.
 
 The last line is "N passed, M failed".
 """
@@ -30,6 +32,10 @@ VECTORS = os.path.join(BUILD, "vectors")
 THREADS = 4
 
 DESIGN = [
+    "tb/sg13g2_slgcp_1.sv",
+    "tests/models/sg13g2_dlhrq_1.sv",
+    "rtl/mle_clock_gate.sv",
+    "rtl/mle_latch.sv",
     "rtl/mle_mul18.sv",
     "rtl/mle_round_shift.sv",
     "rtl/mle_den_recip.sv",
@@ -71,12 +77,13 @@ def make_vectors():
     for name in ("edge", "engine", "start"):
         path = os.path.join(VECTORS, f"{name}.hex")
         plusargs[name] = [f"+vectors={path}", f"+count={vector_count(path)}"]
-    for engines in (2, 1):
-        path = os.path.join(VECTORS, f"path{engines}.hex")
+    # with five noisy windows the last fit runs alone in slot 0
+    for label, engines, windows in (("path2", 2, 4), ("path1", 1, 4), ("path2_alone", 2, 5)):
+        path = os.path.join(VECTORS, f"{label}.hex")
         output = subprocess.run([sys.executable, os.path.join(HERE, "make_path_vectors.py"), path,
-                                 "--engines", str(engines)],
+                                 "--engines", str(engines), "--windows", str(windows)],
                                 cwd=ROOT, check=True, capture_output=True, text=True).stdout.split()
-        plusargs[f"path{engines}"] = [f"+vectors={path}"] + output
+        plusargs[label] = [f"+vectors={path}"] + output
 
     # the same schedule with one expected sum off by one
     with open(os.path.join(VECTORS, "path2.hex")) as handle:
@@ -87,6 +94,10 @@ def make_vectors():
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     plusargs["path2_wrong"] = [f"+vectors={path}"] + plusargs["path2"][1:]
+
+    # each slot's next table sent 99 cycles before its pass, so that it lands
+    # in the table that the pass before still reads
+    plusargs["path2_early"] = plusargs["path2"] + ["+update_delay=201"]
     return plusargs
 
 
@@ -148,7 +159,9 @@ def main(argv=None):
         ("start", "start", 2, True),
         ("path2", "path", 2, True),
         ("path1", "path", 1, True),
+        ("path2_alone", "path", 2, True),
         ("path2_wrong", "path", 2, False),
+        ("path2_early", "path", 2, False),
     ]
     simulators = ["verilator", "wrapper"] if args.only is None else [args.only]
 

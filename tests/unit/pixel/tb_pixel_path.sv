@@ -10,6 +10,7 @@ module tb_pixel_path;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -19,6 +20,7 @@ module tb_pixel_path;
   int          reset_cycles;
   int          end_cycle;
   int          expected_checks;
+  int          update_delay = UPDATE_DELAY;
   int          errors = 0;
   int          checks = 0;
   int          cycle = 0;
@@ -93,7 +95,7 @@ module tb_pixel_path;
     edge_yf = 'x;
     edge_wf = 'x;
     expected_sums = 1'b0;
-    while (first_open < passes && t0_of(first_open) + UPDATE_DELAY < cycle) begin
+    while (first_open < passes && t0_of(first_open) + update_delay < cycle) begin
       first_open++;
     end
     for (int r = first_open; r < passes && t0_of(r) <= cycle; r++) begin
@@ -116,7 +118,7 @@ module tb_pixel_path;
           pixel_data[32 * q +: 32] = field(r, 5 + 4 * word + q)[31:0];
         end
       end
-      if (offset == UPDATE_DELAY && field(r, 4) != 0) begin
+      if (offset == update_delay && field(r, 4) != 0) begin
         operand_valid = 1'b1;
         operand_slot = 2'(slot);
         operand_nq = field(r, 57)[16:0];
@@ -188,6 +190,7 @@ module tb_pixel_path;
         || !$value$plusargs("checked=%d", expected_checks)) begin
       $fatal(1, "need +count, +reset_at, +reset_cycles, +end and +checked");
     end
+    void'($value$plusargs("update_delay=%d", update_delay));
     $readmemh(path, memory);
     for (int s = 0; s < SLOTS; s++) begin
       edge_pending[s] = 0;
