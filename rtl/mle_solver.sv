@@ -102,6 +102,7 @@ module mle_solver (
   mle_solver_stage_a u_stage_a (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .sums_valid    (sums_valid),
     .sums          (sums),
     .start_program (sums_pass == 4'd0),
@@ -130,6 +131,7 @@ module mle_solver (
   mle_solver_stage_b u_stage_b (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .settings       (settings),
     .handover       (handover),
     .slot           (a_slot),

@@ -1,6 +1,7 @@
 module mle_solver_stage_a (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 sums_valid,
   input  logic [959:0]         sums,
@@ -73,7 +74,7 @@ module mle_solver_stage_a (
   logic [4:0] kn_hold;
   logic [4:0] kn_now;
 
-  // file; E and Z take the sums whole and their FP32 values in the low half
+  // files; E and Z take the sums whole and their FP32 values in the low half
   logic [47:0] e_file [15];
   logic [47:0] z_file [5];
   logic [31:0] l_file [10];
@@ -407,19 +408,119 @@ module mle_solver_stage_a (
       z_file[0] <= {{16{start_s0[31]}}, start_s0};
       z_file[1] <= {32'd0, start_b0q};
     end
-    for (int i = 0; i < 5; i++) begin
-      if (cvt_threshold && cvt_column == 3'(i)) begin
-        t_file[i] <= threshold;
-      end
-      if (rcp_write && rcp_index == 3'(i)) begin
-        r_file[i] <= rcp_result;
-      end
-    end
-    for (int i = 0; i < 10; i++) begin
-      if (mul_write && mul_write_index == 4'(i)) begin
-        l_file[i] <= mul_result;
-      end
-    end
+  end
+
+  // L, r and the pivot thresholds are latch words. A word opens in the cycle
+  // after its write and takes its producer's write register, so it changes at
+  // the edge at which a flop would. The multiplier, the reciprocal and the
+  // converter can write in one cycle, so each has its own write register.
+  logic        mul_write_clock;
+  logic        rcp_write_clock;
+  logic        threshold_write_clock;
+  logic [31:0] mul_write_data;
+  logic [31:0] rcp_write_data;
+  logic [31:0] threshold_write_data;
+
+  mle_clock_gate u_mul_write_gate (
+    .clk     (clk),
+    .enable  (mul_write),
+    .scan_en (scan_en),
+    .gclk    (mul_write_clock)
+  );
+
+  mle_clock_gate u_rcp_write_gate (
+    .clk     (clk),
+    .enable  (rcp_write),
+    .scan_en (scan_en),
+    .gclk    (rcp_write_clock)
+  );
+
+  mle_clock_gate u_threshold_write_gate (
+    .clk     (clk),
+    .enable  (cvt_threshold),
+    .scan_en (scan_en),
+    .gclk    (threshold_write_clock)
+  );
+
+  always_ff @(posedge mul_write_clock) begin
+    mul_write_data <= mul_result;
+  end
+
+  always_ff @(posedge rcp_write_clock) begin
+    rcp_write_data <= rcp_result;
+  end
+
+  always_ff @(posedge threshold_write_clock) begin
+    threshold_write_data <= threshold;
+  end
+
+  for (genvar i = 0; i < 10; i++) begin : g_l_word
+    logic        word_clock;
+    logic [31:0] word_value;
+
+    mle_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (mul_write && mul_write_index == 4'(i)),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    mle_latch #(
+      .WIDTH (32)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (1'b1),
+      .d       (mul_write_data),
+      .q       (word_value)
+    );
+
+    assign l_file[i] = word_value;
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_r_word
+    logic        word_clock;
+    logic [31:0] word_value;
+
+    mle_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rcp_write && rcp_index == 3'(i)),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    mle_latch #(
+      .WIDTH (32)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (1'b1),
+      .d       (rcp_write_data),
+      .q       (word_value)
+    );
+
+    assign r_file[i] = word_value;
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_threshold_word
+    logic        word_clock;
+    logic [31:0] word_value;
+
+    mle_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (cvt_threshold && cvt_column == 3'(i)),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    mle_latch #(
+      .WIDTH (32)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (1'b1),
+      .d       (threshold_write_data),
+      .q       (word_value)
+    );
+
+    assign t_file[i] = word_value;
   end
 
   // stage B reads these words until the next pass writes them again

@@ -1,6 +1,7 @@
 module mle_solver_stage_b (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [16*32-1:0]      settings,
 
   input  logic                  handover,
@@ -539,33 +540,166 @@ module mle_solver_stage_b (
     .saturated (fix_saturated)
   );
 
-  // file writes
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 5; w++) begin
-      if (mul_write && !mul_write_bank && mul_write_index == 4'(w)) begin
-        z_file[w] <= mul_result;
-      end else if (add_write && add_write_bank == 2'd0 && add_write_index == 4'(w)) begin
-        z_file[w] <= add_out;
-      end
+  // The files and the parameters are latch words. A word opens in the cycle
+  // after its write and takes its producer's write register, so it changes at
+  // the edge at which a flop would. The multiplier, the adder and the clamp
+  // can write in one cycle, so each has its own write register, and a word
+  // that two of them write keeps its source in a register of its own.
+  logic        mul_write_clock;
+  logic        add_write_clock;
+  logic        clamp_write_clock;
+  logic [31:0] mul_write_data;
+  logic [31:0] add_write_data;
+  logic [31:0] clamp_write_data;
+
+  mle_clock_gate u_mul_write_gate (
+    .clk     (clk),
+    .enable  (mul_write),
+    .scan_en (scan_en),
+    .gclk    (mul_write_clock)
+  );
+
+  mle_clock_gate u_add_write_gate (
+    .clk     (clk),
+    .enable  (add_write),
+    .scan_en (scan_en),
+    .gclk    (add_write_clock)
+  );
+
+  mle_clock_gate u_clamp_write_gate (
+    .clk     (clk),
+    .enable  (clamp_write),
+    .scan_en (scan_en),
+    .gclk    (clamp_write_clock)
+  );
+
+  always_ff @(posedge mul_write_clock) begin
+    mul_write_data <= mul_result;
+  end
+
+  always_ff @(posedge add_write_clock) begin
+    add_write_data <= add_out;
+  end
+
+  always_ff @(posedge clamp_write_clock) begin
+    clamp_write_data <= clamp_out;
+  end
+
+  // z, from the multiplier ahead of the adder
+  for (genvar w = 0; w < 5; w++) begin : g_z_word
+    logic        mul_hit;
+    logic        add_hit;
+    logic        word_clock;
+    logic        from_mul;
+    logic [31:0] word_value;
+
+    assign mul_hit = mul_write && !mul_write_bank && mul_write_index == 4'(w);
+    assign add_hit = add_write && add_write_bank == 2'd0 && add_write_index == 4'(w);
+
+    mle_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (mul_hit || add_hit),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      from_mul <= mul_hit;
     end
-    for (int w = 0; w < 4; w++) begin
-      if (mul_write && mul_write_bank && mul_write_index == 4'(w)) begin
-        var_file[w] <= mul_result;
-      end else if (add_write && add_write_bank == 2'd2 && add_write_index == 4'(w)) begin
-        var_file[w] <= add_out;
-      end
+
+    mle_latch #(
+      .WIDTH (32)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (1'b1),
+      .d       (from_mul ? mul_write_data : add_write_data),
+      .q       (word_value)
+    );
+
+    assign z_file[w] = word_value;
+  end
+
+  // variances, from the multiplier ahead of the adder
+  for (genvar w = 0; w < 4; w++) begin : g_var_word
+    logic        mul_hit;
+    logic        add_hit;
+    logic        word_clock;
+    logic        from_mul;
+    logic [31:0] word_value;
+
+    assign mul_hit = mul_write && mul_write_bank && mul_write_index == 4'(w);
+    assign add_hit = add_write && add_write_bank == 2'd2 && add_write_index == 4'(w);
+
+    mle_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (mul_hit || add_hit),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      from_mul <= mul_hit;
     end
-    for (int i = 0; i < 6; i++) begin
-      if (add_write && add_write_bank == 2'd1 && add_write_index == 4'(i)) begin
-        v_file[i] <= add_out;
-      end
-    end
-    for (int s = 0; s < 3; s++) begin
-      for (int w = 0; w < 5; w++) begin
-        if (clamp_write && slot_hold == 2'(s) && clamp_write_index == 3'(w)) begin
-          theta[s][w] <= clamp_out;
-        end
-      end
+
+    mle_latch #(
+      .WIDTH (32)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (1'b1),
+      .d       (from_mul ? mul_write_data : add_write_data),
+      .q       (word_value)
+    );
+
+    assign var_file[w] = word_value;
+  end
+
+  // V
+  for (genvar i = 0; i < 6; i++) begin : g_v_word
+    logic        word_clock;
+    logic [31:0] word_value;
+
+    mle_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (add_write && add_write_bank == 2'd1 && add_write_index == 4'(i)),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    mle_latch #(
+      .WIDTH (32)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (1'b1),
+      .d       (add_write_data),
+      .q       (word_value)
+    );
+
+    assign v_file[i] = word_value;
+  end
+
+  // parameters of each slot
+  for (genvar s = 0; s < 3; s++) begin : g_slot
+    for (genvar w = 0; w < 5; w++) begin : g_theta_word
+      logic        word_clock;
+      logic [31:0] word_value;
+
+      mle_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (clamp_write && slot_hold == 2'(s) && clamp_write_index == 3'(w)),
+        .scan_en (scan_en),
+        .gclk    (word_clock)
+      );
+
+      mle_latch #(
+        .WIDTH (32)
+      ) u_latch (
+        .gate    (word_clock),
+        .reset_n (1'b1),
+        .d       (clamp_write_data),
+        .q       (word_value)
+      );
+
+      assign theta[s][w] = word_value;
     end
   end
 

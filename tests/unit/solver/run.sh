@@ -111,6 +111,8 @@ write_list "$build/solver.f" "$rtl/mle_pkg.sv" \
   "$rtl/mle_fp_mul.sv" "$rtl/mle_fp_add.sv" "$rtl/mle_fp_recip.sv" "$rtl/mle_fp_from_int.sv" \
   "$rtl/mle_fp_to_fixed.sv" "$rtl/mle_fp_compare.sv" "$rtl/mle_solver_clamp.sv" \
   "$rtl/mle_solver_program_a.sv" "$rtl/mle_solver_program_b.sv" \
+  "$rtl/mle_clock_gate.sv" "$repo/tb/sg13g2_slgcp_1.sv" "$rtl/mle_latch.sv" \
+  "$repo/tests/models/sg13g2_dlhrq_1.sv" \
   "$rtl/mle_solver_stage_a.sv" "$rtl/mle_solver_stage_b.sv" "$rtl/mle_solver.sv"
 run_test solver_passes tb_solver_pass pass "+vectors=$vectors" "$build/solver.f"
 run_test solver_bad_vector tb_solver_pass fail "+vectors=$build/bad" "$build/solver.f"

@@ -67,6 +67,7 @@ module tb_solver_fit;
   mle_solver dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .settings       (settings),
     .sums_valid     (sums_valid),
     .sums_slot      (sums_slot),

@@ -63,6 +63,7 @@ module tb_solver_pass;
   mle_solver dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .settings       (settings),
     .sums_valid     (sums_valid),
     .sums_slot      (sums_slot),
@@ -90,6 +91,19 @@ module tb_solver_pass;
     .result_bounds  (result_bounds),
     .result_flags   (result_flags)
   );
+
+  // The parameters of slot 1 are latch words, so a pass's old parameters
+  // are written into the latch cells themselves.
+  logic [31:0] preset_theta [5];
+  event        preset;
+
+  for (genvar w = 0; w < 5; w++) begin : g_preset
+    for (genvar b = 0; b < 32; b++) begin : g_bit
+      always @(preset) begin
+        dut.u_stage_b.g_slot[1].g_theta_word[w].u_latch.g_bit[b].u_cell.Q = preset_theta[w][b];
+      end
+    end
+  end
 
   // outputs as they appear, with the cycle after sums_valid
   always @(posedge clk) begin
@@ -177,8 +191,10 @@ module tb_solver_pass;
         settings[32*i +: 32] = v[base + 27 + i][31:0];
       end
       for (int w = 0; w < 5; w++) begin
-        dut.u_stage_b.theta[1][w] = v[base + 20 + WORK[w]][31:0];
+        preset_theta[w] = v[base + 20 + WORK[w]][31:0];
       end
+      -> preset;
+      #0;
       dut.kn[1] = v[base + 25][4:0];
       dut.flags[1] = 4'd0;
       sums_saturated = 1'b0;
