@@ -148,6 +148,7 @@ module mle_tile (
   mle_tile_pass u_pass (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .beat_valid  (wb_valid & wb_sel[0]),
     .beat_head   (wb_head),
     .beat_data   (wb_data),

@@ -1,6 +1,7 @@
 module mle_tile_pass (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         beat_valid,
   input  logic         beat_head,
   input  logic [127:0] beat_data,
@@ -20,9 +21,11 @@ module mle_tile_pass (
 
   localparam int ACTIVITY_CYCLES = 3 * mle_pkg::PASS_CYCLES;
 
-  logic [3:0] word_count;
-  logic [9:0] activity;
-  logic       in_reset;
+  logic [3:0]  word_count;
+  logic [9:0]  activity;
+  logic        in_reset;
+  logic        header_write_clock;
+  logic [63:0] header_write_data;
 
   // head beat fields
   assign pass_start = beat_valid & beat_head;
@@ -44,13 +47,37 @@ module mle_tile_pass (
     end
   end
 
-  // window headers for word 0 of the result
+  // window headers for word 0 of the result, a latch word a slot. The bus
+  // moves on at the next edge, so the words take a write register.
+  mle_clock_gate u_header_write_gate (
+    .clk     (clk),
+    .enable  (pass_start),
+    .scan_en (scan_en),
+    .gclk    (header_write_clock)
+  );
+
+  always_ff @(posedge header_write_clock) begin
+    header_write_data <= beat_data[63:0];
+  end
+
   for (genvar slot = 0; slot < 3; slot++) begin : g_header
-    always_ff @(posedge clk) begin
-      if (pass_start && pass_slot == 2'(slot)) begin
-        headers[64*slot +: 64] <= beat_data[63:0];
-      end
-    end
+    logic word_clock;
+
+    mle_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (pass_start && pass_slot == 2'(slot)),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    mle_latch #(
+      .WIDTH (64)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (1'b1),
+      .d       (header_write_data),
+      .q       (headers[64*slot +: 64])
+    );
   end
 
   // slot occupancy

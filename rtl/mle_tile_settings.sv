@@ -23,10 +23,17 @@ module mle_tile_settings (
   localparam logic [5:0] ADDR_FITS_FLAGGED = 6'h13;
   localparam logic [5:0] ADDR_SCRATCH = 6'h3f;
 
+  localparam logic [WORDS*32-1:0] DEFAULTS = mle_pkg::SETTINGS_DEFAULT;
+
   // ring domain
   logic [WORDS*32-1:0] shadow;
+  logic [WORDS*32-1:0] shadow_stored;
+  logic                setting_write;
+  logic                setting_write_clock;
+  logic [31:0]         setting_write_data;
   logic [31:0]         scratch;
   logic                start;
+  logic                ring_request;
   logic                request;
   logic                busy;
   logic                load;
@@ -39,6 +46,7 @@ module mle_tile_settings (
 
   // held for the compute side
   logic [WORDS*32-1:0] hold_settings;
+  logic [WORDS*32-1:0] hold_stored;
   logic                hold_apply;
 
   // compute domain
@@ -48,6 +56,7 @@ module mle_tile_settings (
   logic                complete;
   logic                held_valid;
   logic                copy;
+  logic [WORDS*32-1:0] applied_stored;
   logic                using_defaults;
   logic [31:0]         done_count;
   logic [31:0]         flagged_count;
@@ -62,19 +71,48 @@ module mle_tile_settings (
   // ring writes
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      shadow <= mle_pkg::SETTINGS_DEFAULT;
       scratch <= '0;
-    end else if (ring_access && ring_write) begin
-      for (int i = 0; i < WORDS; i++) begin
-        if (ring_addr == 6'(i)) begin
-          shadow[32*i +: 32] <= ring_wdata;
-        end
-      end
-      if (ring_addr == ADDR_SCRATCH) begin
-        scratch <= ring_wdata;
-      end
+    end else if (ring_access && ring_write && ring_addr == ADDR_SCRATCH) begin
+      scratch <= ring_wdata;
     end
   end
+
+  // setting words, each a latch holding the value exclusive-or its default,
+  // so that the ring reset's clear gives the default
+  assign setting_write = ring_access & ring_write & (ring_addr < 6'(WORDS));
+
+  mle_clock_gate u_setting_write_gate (
+    .clk     (ring_clk),
+    .enable  (setting_write),
+    .scan_en (scan_en),
+    .gclk    (setting_write_clock)
+  );
+
+  always_ff @(posedge setting_write_clock) begin
+    setting_write_data <= ring_wdata;
+  end
+
+  for (genvar i = 0; i < WORDS; i++) begin : g_shadow_word
+    logic word_clock;
+
+    mle_clock_gate u_gate (
+      .clk     (ring_clk),
+      .enable  (setting_write && ring_addr == 6'(i)),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    mle_latch #(
+      .WIDTH (32)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (ring_rst_n),
+      .d       (setting_write_data ^ DEFAULTS[32*i +: 32]),
+      .q       (shadow_stored[32*i +: 32])
+    );
+  end
+
+  assign shadow = shadow_stored ^ DEFAULTS;
 
   assign start = ring_access & ring_write & (ring_addr == ADDR_COMMAND) & (ring_wdata[1:0] != 2'b00);
 
@@ -106,7 +144,7 @@ module mle_tile_settings (
     .ring_rst_n (ring_rst_n),
     .start      (start),
     .ack_async  (acknowledge),
-    .req        (request),
+    .req        (ring_request),
     .busy       (busy),
     .load       (load),
     .finish     (finish)
@@ -127,8 +165,42 @@ module mle_tile_settings (
   // value while the other side copies it.
   always_ff @(posedge ring_clk) begin
     if (load) begin
-      hold_settings <= shadow;
       hold_apply <= ring_wdata[0];
+    end
+  end
+
+  // held words take the setting latches directly, because a command write
+  // never writes a setting at the same edge
+  for (genvar i = 0; i < WORDS; i++) begin : g_hold_word
+    logic word_clock;
+
+    mle_clock_gate u_gate (
+      .clk     (ring_clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    mle_latch #(
+      .WIDTH (32)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (1'b1),
+      .d       (shadow_stored[32*i +: 32]),
+      .q       (hold_stored[32*i +: 32])
+    );
+  end
+
+  assign hold_settings = hold_stored ^ DEFAULTS;
+
+  // the request rises one ring cycle after the load, once the held words have
+  // closed. A ring reset while they are open, which clears them with the
+  // settings, then drops the request too.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= ring_request;
     end
   end
 
@@ -162,16 +234,37 @@ module mle_tile_settings (
   assign grant = stale | ~hold_apply | idle;
   assign copy = complete & hold_apply & ~stale & held_valid;
 
-  // applied settings
+  // applied settings, taken from the held words, which stand still from the
+  // load until the request has fallen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settings <= mle_pkg::SETTINGS_DEFAULT;
       using_defaults <= 1'b1;
     end else if (copy) begin
-      settings <= hold_settings;
       using_defaults <= 1'b0;
     end
   end
+
+  for (genvar i = 0; i < WORDS; i++) begin : g_applied_word
+    logic word_clock;
+
+    mle_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (copy),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    mle_latch #(
+      .WIDTH (32)
+    ) u_latch (
+      .gate    (word_clock),
+      .reset_n (rst_n),
+      .d       (hold_stored[32*i +: 32]),
+      .q       (applied_stored[32*i +: 32])
+    );
+  end
+
+  assign settings = applied_stored ^ DEFAULTS;
 
   // fit counters
   always_ff @(posedge clk or negedge rst_n) begin

@@ -80,7 +80,9 @@ run_test handshake_slow_compute tb_handshake pass "+slow_compute" "$build/handsh
 write_list "$build/settings.f" \
   "$rtl/mle_pkg.sv" "$rtl/mle_sync.sv" \
   "$rtl/mle_handshake_ring.sv" "$rtl/mle_handshake_compute.sv" \
-  "$rtl/mle_tile_validate.sv" "$rtl/mle_tile_settings.sv"
+  "$rtl/mle_tile_validate.sv" "$rtl/mle_tile_settings.sv" \
+  "$rtl/mle_clock_gate.sv" "$rtl/mle_latch.sv" \
+  "$repo/tb/sg13g2_slgcp_1.sv" "$repo/tests/models/sg13g2_dlhrq_1.sv"
 run_test settings tb_tile_settings pass "" "$build/settings.f"
 
 # whole tile, with the kit's clock-gate model
@@ -90,7 +92,7 @@ if [ -n "${STANDINS:-}" ]; then
   standins=("$STANDINS"/*.sv)
 fi
 write_list "$build/tile.f" "$rtl/mle_pkg.sv" "${standins[@]}" \
-  "$cells/sg13g2_udp.v" "-v $cells/sg13g2_stdcell.v" \
+  "$repo/tests/models/sg13g2_dlhrq_1.sv" "$cells/sg13g2_udp.v" "-v $cells/sg13g2_stdcell.v" \
   "-y $rtl" "+libext+.sv"
 run_test tile tb_tile pass "" "$build/tile.f"
 run_test tile_ungated tb_tile pass "+ungated" "$build/tile.f"

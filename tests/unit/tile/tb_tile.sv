@@ -77,7 +77,7 @@ module tb_tile;
     .rst_n         (rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
-    .scan_en       (ungated),
+    .scan_en       (1'b0),
     .test_mode     (1'b0),
     .wb_in_valid   (wb_in_valid),
     .wb_in_head    (wb_in_head),
@@ -385,6 +385,12 @@ module tb_tile;
     rb_in_data = '0;
     make_windows();
     restart_feeder();
+    // only the units' gates are held open: scan_en would also open every
+    // latch word of the stores
+    if (ungated) begin
+      force u_tile.u_pixel_gate.scan_en = 1'b1;
+      force u_tile.u_solver_gate.scan_en = 1'b1;
+    end
     if ($test$plusargs("late_table")) begin
       force u_tile.u_pixel_path.table_ready = 3'b000;
     end

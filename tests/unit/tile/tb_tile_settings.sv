@@ -83,6 +83,7 @@ module tb_tile_settings;
     .rst_n       (rst_n),
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_n),
+    .scan_en     (1'b0),
     .ring_access (ring_access),
     .ring_write  (ring_write),
     .ring_addr   (ring_addr),
@@ -404,6 +405,29 @@ module tb_tile_settings;
     values = base;
     values[SIGMA0] = TWO;
     try_set("after lost apply", values, 1'b1);
+
+    // ring reset while the held words are open, in the half cycle after the
+    // apply: the request never rises and the applied settings stay
+    values[SIGMA0] = THREE;
+    write_set(values);
+    @(negedge ring_clk);
+    ring_access = 1'b1;
+    ring_write = 1'b1;
+    ring_addr = COMMAND;
+    ring_wdata = 32'h1;
+    @(posedge ring_clk);
+    #15 ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_access = 1'b0;
+    ring_write = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (10) @(negedge ring_clk);
+    check_applied("apply cut by a ring reset in the load cycle", applied);
+    expect_read("status after the cut apply", STATUS, 32'h0);
+    values = base;
+    values[SIGMA0] = ONE_HALF;
+    try_set("after the cut apply", values, 1'b1);
 
     $display("settings: %0d sets accepted, %0d refused, %0d errors", accepted, refused, errors);
     if (errors != 0) begin
