@@ -75,13 +75,19 @@ reason = "test_mode passes the reset ports straight to the registers, so that sc
 # apply handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_settings.u_handshake_ring.req", "u_settings.u_handshake_compute.ack"]
+from = ["u_settings.request", "u_settings.u_handshake_compute.ack"]
 reason = "request and acknowledge of the four-phase apply handshake, each through a two-stage mle_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_settings.hold_settings", "u_settings.hold_apply"]
+from = ["u_settings.g_hold_word*.u_latch.g_bit*", "u_settings.hold_apply"]
 reason = "held settings, loaded only while the request is low and copied when the synchronized request rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_settings.setting_write_data*", "u_settings.g_shadow_word*.u_latch.g_bit*", "u_settings.g_hold_word*.u_latch.g_bit*"]
+modes = ["shift"]
+reason = "scan_en opens every clock gate, so the setting latches of both domains are transparent while the chains shift; they are not scanned, and no value that passes through them is used in shift mode"
 
 [[crossing]]
 scheme = "qualified"
