@@ -9,7 +9,15 @@ import sys
 # register name prefix to unit, first match wins
 UNITS = [
     ("u_pixel_path.pixel_store", "pixel store"),
+    ("u_pixel_path.g_pixel_word", "pixel store"),
+    ("u_pixel_path.pixel_write", "pixel store"),
     ("u_pixel_path.table_", "edge tables"),
+    ("u_pixel_path.g_table_kind", "edge tables"),
+    ("u_pixel_path.write_value", "edge tables"),
+    ("u_pixel_path.write_entry", "edge tables"),
+    ("u_pixel_path.write_table", "edge tables"),
+    ("u_pixel_path.slot_table", "edge tables"),
+    ("u_pixel_path.pass_table", "edge tables"),
     ("u_pixel_path.u_edge.", "edge unit"),
     ("u_pixel_path.u_start.", "start estimate"),
     ("u_pixel_path.g_engine[0].", "pixel engine 0"),
@@ -22,13 +30,21 @@ UNITS = [
     ("u_solver.u_stage_b.u_program.", "solver B program"),
     ("u_solver.u_stage_b.u_", "solver B FP units"),
     ("u_solver.u_stage_b.theta", "solver B parameters"),
+    ("u_solver.u_stage_b.g_slot", "solver B parameters"),
+    ("u_solver.u_stage_b.clamp_write_data", "solver B parameters"),
     ("u_solver.u_stage_b.", "solver B register files"),
     ("u_solver.", "solver control"),
     ("u_settings.shadow", "settings ring registers"),
+    ("u_settings.g_shadow_word", "settings ring registers"),
+    ("u_settings.setting_write", "settings ring registers"),
     ("u_settings.hold_settings", "settings held copy"),
+    ("u_settings.g_hold_word", "settings held copy"),
     ("u_settings.settings", "settings applied copy"),
+    ("u_settings.g_applied_word", "settings applied copy"),
     ("u_settings.", "settings handshake"),
     ("u_formatter.", "formatter"),
+    ("u_pass.g_header", "pass headers"),
+    ("u_pass.header", "pass headers"),
     ("u_pass.", "pass control"),
     ("u_ring_node.", "bus registers and ring node"),
     ("wb_", "bus registers and ring node"),
@@ -51,6 +67,10 @@ def unit_of(name):
 
 def is_register(cell):
     return cell.startswith(("sg13g2_dfr", "sg13g2_sdf", "sg13g2_dl")) and not cell.startswith("sg13g2_dlygate")
+
+
+def is_latch(cell):
+    return cell.startswith("sg13g2_dl") and not cell.startswith("sg13g2_dlygate")
 
 
 def read_areas(path):
