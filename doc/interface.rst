@@ -286,8 +286,10 @@ other way, by a four-phase handshake between a request in the ring domain and
 an acknowledge in the compute domain, each through a two-stage synchronizer.
 
 #. A write of ``apply`` (or ``refresh``) while ``busy`` is clear loads the
-   hold registers from the settings, sets ``busy`` and raises the request.
-   Such a write while ``busy`` is set is dropped.
+   hold registers from the settings and sets ``busy``. The request rises one
+   ring cycle later, so that a ring reset in that cycle, which clears the
+   hold registers, drops the request too. Such a write while ``busy`` is set
+   is dropped.
 #. The compute side sees the request rise. For ``apply`` it waits until the
    tile has no window in flight (no slot occupied and no result word pending),
    then checks the held set and copies it, or refuses it. For either kind it
@@ -297,10 +299,10 @@ an acknowledge in the compute domain, each through a two-stage synchronizer.
 #. The compute side sees the request fall and lowers the acknowledge. The
    ring side sees it fall and clears ``busy``.
 
-The hold registers are loaded only by step 1 and step 2 and are cleared by
-neither reset, so a copy never sees a value change. A ring write to a
-setting while ``busy`` is set changes the setting but not the held copy. The
-host changes settings under traffic as follows: set ``pause``, wait for
+The hold registers are loaded only by step 1 and step 2 and, after the cycle
+of their load, are cleared by neither reset, so a copy never sees a value
+change. A ring write to a setting while ``busy`` is set changes the setting
+but not the held copy. The host changes settings under traffic as follows: set ``pause``, wait for
 ``idle`` (a refresh of the feeder), apply to every tile, wait until every
 tile reads ``busy`` clear with ``done`` or ``refused``, and clear ``pause``.
 A tile that finds a fit in flight waits, so clearing ``pause`` before every
