@@ -11,8 +11,8 @@ export CORNERS = slow fast
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 
 # floorplan
-export DIE_AREA = 0 0 1486.08 2222.64
-export CORE_AREA = 2.88 3.78 1483.2 2218.86
+export DIE_AREA = 0 0 1343.52 2052.54
+export CORE_AREA = 2.88 3.78 1340.64 2048.76
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/scan_enable.tcl
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl

@@ -19,8 +19,8 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(TILE_VIEWS_DIR)/mle_tile.g
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 
 # floorplan
-export DIE_AREA = 0 0 6805.92 2271.78
-export CORE_AREA = 3.84 3.78 6802.08 2268.0
+export DIE_AREA = 0 0 6310.08 2101.68
+export CORE_AREA = 3.84 3.78 6306.24 2097.90
 export TILE_CHANNEL = 14.88
 export EAST_REGION = 90.24
 export CORRIDOR = 41.58
