@@ -285,8 +285,9 @@ A1 to A11 from the review of the tile's area and power plan
        shift mode. The settings' crossing entry no longer holds in shift
        mode.
      - medium
-     - The test of the arrays by two capture cycles is stated, and the
-       crossing gets a shift-mode entry.
+     - The test of the arrays by two capture cycles is stated. Sign-off
+       searches no crossing in shift mode, which only shifts the chains, so
+       the crossing needs no shift-mode entry.
      - run 007, ``crossings``, ``make check-scan``
    * - A8
      - The assertion on ``table_ready`` does not see a write into the

@@ -171,8 +171,7 @@ Risks
   capture cycles: one that writes it through its functional enable and one
   that reads it through its read multiplexer into a scan flop. The scan
   check flushes every chain as before, and the clock-gating and crossing
-  checks judge the new gates. The crossing of the settings gets a shift-mode
-  entry, because the forced gates no longer follow the synchronizer.
+  checks judge the new gates.
 - The ring's reset. A ring reset inside the half cycle in which the held
   copy is open would clear it with the ring registers while the request
   still rises. The request therefore rises one ring cycle after the held

@@ -84,12 +84,6 @@ from = ["u_settings.g_hold_word*.u_latch.g_bit*", "u_settings.hold_apply"]
 reason = "held settings, loaded only while the request is low and copied when the synchronized request rises"
 
 [[crossing]]
-scheme = "other"
-from = ["u_settings.setting_write_data*", "u_settings.g_shadow_word*.u_latch.g_bit*", "u_settings.g_hold_word*.u_latch.g_bit*"]
-modes = ["shift"]
-reason = "scan_en opens every clock gate, so the setting latches of both domains are transparent while the chains shift; they are not scanned, and no value that passes through them is used in shift mode"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_settings.snapshot_*"]
 reason = "snapshots, loaded before the acknowledge rises and taken when the synchronized acknowledge rises"
