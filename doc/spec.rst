@@ -349,8 +349,13 @@ The engine operands of the slot follow at ``t0 + 257``. Stage A is busy for
 one before stage A's next pass overwrites it, which holds while passes reach
 the solver at least ``P`` cycles apart.
 
-An assertion in the tile fails when a pass starts and its slot's table is
-not complete.
+Two tables serve the three slots. A table is written from 49 to 25 cycles
+before its pass and read until ``t0 + 108``, and passes start ``P`` cycles
+apart, so at most two tables are in use at once. Each new table goes to the
+table that the latest pass does not read, and each slot records which table
+holds its values. An assertion in the tile fails when a pass starts and its
+slot's table is not complete or is not the table written last, and another
+when a table write reaches the table of a waiting or issuing pass.
 
 Fit latency runs from the dispatch (the cycle in which the head beat of pass 0
 stands in the feeder's window-bus register) to the first result word at
@@ -377,9 +382,22 @@ of a burst.
 Units
 -----
 
-Every module has one file in ``rtl/``. SRAMs, clock gates and synchronizers
-stand behind the wrappers ``mle_sram``, ``mle_clock_gate``, ``mle_sync`` and
-``mle_reset_sync``.
+Every module has one file in ``rtl/``. SRAMs, clock gates, latches and
+synchronizers stand behind the wrappers ``mle_sram``, ``mle_clock_gate``,
+``mle_latch``, ``mle_sync`` and ``mle_reset_sync``.
+
+The tile's stores are latch arrays: the pixel buffer, the edge tables, the
+settings' three copies, the pass headers, the solver's files ``L``, ``r``,
+the pivot thresholds, ``z``, ``V`` and the variances, and the parameters. A
+word is a row of ``sg13g2_dlhrq_1`` latches behind ``mle_latch``, opened by
+its own ``mle_clock_gate`` in the cycle after its write enable. The latches
+take their data from a write register that captured the write data at the
+same edge, or from a store that cannot change in that half cycle, so every
+word changes at the edge at which a flop would, and a reader sees the same
+value in every cycle. A word that resets to a setting's default holds the
+value exclusive-or the default. Stage A's ``E`` and ``z`` files stay flops,
+because they load all twenty sums in the cycle before the sums take the next
+pass's first addend. ``recovery.rst`` gives the sizes and the savings.
 
 ==========================  =======  ==============================================
 module                      level    job
@@ -457,6 +475,11 @@ collector. Clock gates are ``mle_clock_gate`` wrappers of ``sg13g2_slgcp_1``
 with the test enable on ``scan_en``, so every gated flop shifts. A tile gates
 its pixel path and solver off while none of its slots is active.
 
+The stores' latches are not in the chains. In shift mode every word's gate
+is open, so each latch follows its write register. A word is tested by two
+capture cycles, one that writes it through its enable and one that reads it
+through its read multiplexer into a scan flop.
+
 Each domain's reset is released through ``mle_reset_sync``, once in the top
 and once in each tile, and in ``test_mode`` the synchronizers pass the port
 directly. The outcome of each reset alone is given in ``interface.rst``.
@@ -486,11 +509,18 @@ block holds about 533,000 synthesized cells against the 138,000 first
 estimated. The tile's planned size is therefore 131,000 cells. After scan,
 the clock trees and repair the block holds 507,295 cells at all levels
 (sign-off's count in run 003, which leaves out buffers and ties).
-The difference lies in the registers: each tile keeps three slots' edge
+The difference lay in the registers: each tile kept three slots' edge
 tables (2,268 bits), the pixel buffer (1,568 bits), the settings in three
 copies (1,536 bits), the solver's register files and the multiplier
-pipelines, where the first estimate assumed about 4,500 registers a tile.
-``ENGINES`` stays at 2, because one engine would halve the throughput.
+pipelines in flops, where the first estimate assumed about 4,500 registers
+a tile. ``ENGINES`` stays at 2, because one engine would halve the
+throughput.
+
+The stores are now latch arrays (see Units), with two edge tables for the
+three slots. A tile synthesizes to 115,094 cells and 1.60 mm2 of cells
+before scan, of which 6,396 are latches and 10,231 flops, and places 1.86
+mm2 of cells after scan, the clock tree and repair (run 007), against 2.24
+mm2 before. ``recovery.rst`` gives the figures by unit.
 
 Floorplan
 ---------
@@ -498,12 +528,13 @@ Floorplan
 Tile
 ~~~~
 
-The tile's outline follows from its cells. Run 003 placed and routed 2.23
-mm2 of cells (scan flops, clock tree and repair included), and 68%
-utilization asks for a core of 3.28 mm2. The height stays at 2,215.08 um
-(586 rows), because the bus pins' heights are fixed by the rows and the
-top's row, and the core is 1,480.32 um wide (3,084 sites). The die is
-1,486.08 x 2,222.64 um (3.30 mm2).
+The tile's outline follows from its cells and from the block's shape, and
+``scripts/outline.py`` derives it. The tile places and routes 1.86 mm2 of
+cells (scan flops, latches, clock tree and repair included), and 68%
+utilization asks for a core of 2.74 mm2. Of the heights that fit the
+memories' stack, 2,044.98 um (541 rows) makes the block three times as long
+as tall, and the core is then 1,337.76 um wide (2,787 sites). The die is
+1,343.52 x 2,052.54 um (2.76 mm2).
 
 .. figure:: ../runs/mle_tile_units.png
    :width: 60%
@@ -537,16 +568,15 @@ fan-out to the tiles' north pins. The top's utilization counts its cells and
 SRAMs over the west and east regions, because the corridor and the channels
 carry only wiring and the clock trunk.
 
-The regions take the tile's height below the corridor, 2,222.64 um. They
+The regions take the tile's height below the corridor, 2,052.54 um. They
 hold the sixteen SRAMs (0.79 mm2) and about 0.31 mm2 of the top's cells
-(run 003), 1.10 mm2 in all, so 62% asks for 1.78 mm2, or regions about 800
-um wide together. The east region is 86.4 um wide and the west region 708
-um, which gives 62.4% at run 003's content and leaves room for the buffers
-that the turned memories' outputs need. The die is 3.84 + 708 + 4 x 14.88
-+ 4 x 1,486.08 + 86.4 + 3.84 = 6,805.92 um wide and 2,271.78 um tall
-(15.46 mm2), 3.0 times as long as tall.
+(run 006), 1.11 mm2 in all, so 62% asks for 1.78 mm2, or regions about 869
+um wide together. The east region is 86.4 um wide and the west region
+782.4 um. The die is 3.84 + 782.4 + 4 x 14.88 + 4 x 1,343.52 + 86.4 + 3.84
+= 6,310.08 um wide and 2,101.68 um tall (13.26 mm2), 3.0 times as long as
+tall.
 
-A west region 708 um wide cannot hold two columns of 416.64 um macros side
+A west region 782 um wide cannot hold two columns of 416.64 um macros side
 by side, and one column of eight facing pairs would leave pin channels of
 about 37 um. Each such channel would carry about 138 wires (the inputs and
 read data of two macros) through its east mouth on Metal3 and Metal5 alone,
@@ -557,7 +587,7 @@ of four macros, slice 0 at the south, 118.78 um wide and 1,679 um tall with
 channel, with bank 0 turned R90 (pins east) and bank 1 mirrored and turned
 (MXR90, pins west), and banks 2 and 3 likewise. The mirror keeps each pin
 at the same height in all four banks. The columns stand 10 um from the west edge, the two
-pairs 4.8 um apart. A strip about 125 um wide east of the memories runs the
+pairs 4.8 um apart. A strip about 200 um wide east of the memories runs the
 full height of the region.
 
 The stack is centred on the tiles' window bus pins. The input registers and
@@ -573,8 +603,8 @@ edges of banks 0 and 2 (run 004). The memories
 block Metal1 to Metal4 and leave Metal5 free, so the bank signals reach the
 channels, and the read data leave them, on Metal5 across the columns. Every
 pin edge is 416 um long and open to those wires along its whole length. The
-read registers of each slice stand in the strip level with the slice, 449
-um east of the farthest pin edge. That wire is more than the 64 fF that a
+read registers of each slice stand in the strip level with the slice, more
+than 440 um east of the farthest pin edge. That wire is more than the 64 fF that a
 macro output may drive, so the read data of banks 0 and 1 are buffered on
 the way. Write data bit n goes to the same pin of the same slice in all
 four banks, at one height. About 60% of the Metal5 tracks over a macro are
