@@ -5,3 +5,13 @@ include = ["signoff/mle_tile.limits.toml", "signoff/mle_tile_common.toml"]
 # release does
 [decks]
 extra_rules = false
+
+# area and power of the recovered tile: three quarters of run 006's cell area
+# and four fifths of its power at the workload
+[[goal]]
+figure = "cell_area_um2"
+max = 1677000
+
+[[goal]]
+figure = "power_mw"
+max = 134

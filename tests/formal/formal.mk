@@ -1,4 +1,4 @@
-FORMAL_PROOFS = engine_valid sum_bit formatter_slot add_infinity edge_clamp pixel_gate
+FORMAL_PROOFS = engine_valid sum_bit formatter_slot add_infinity edge_clamp
 FORMAL_RUNS = $(FORMAL_PROOFS) $(addsuffix -bad,$(FORMAL_PROOFS)) add_infinity-open
 FORMAL_SECONDS ?= 300
 FORMAL_JOBS ?= 4

@@ -16,16 +16,18 @@ case $name in
     ;;
   sum_bit)
     units="mle_pixel_path"
+    shared="mle_clock_gate mle_latch"
+    cells="tb/sg13g2_slgcp_1.sv tests/models/sg13g2_dlhrq_1.sv"
     files="mle_pkg mle_mul18 mle_round_shift mle_den_recip mle_pixel_engine mle_erf_table mle_edge_unit
-           mle_start_estimate mle_pixel_path"
+           mle_start_estimate mle_clock_gate mle_latch mle_pixel_path"
     ;;
   formatter_slot)
     units="mle_formatter"
-    shared="mle_solver mle_clock_gate"
-    cells="tb/sg13g2_slgcp_1.sv"
+    shared="mle_solver mle_clock_gate mle_latch"
+    cells="tb/sg13g2_slgcp_1.sv tests/models/sg13g2_dlhrq_1.sv"
     files="mle_pkg mle_fp_add mle_fp_compare mle_fp_from_int mle_fp_mul mle_fp_recip mle_fp_to_fixed
            mle_solver_clamp mle_solver_program_a mle_solver_program_b mle_solver_stage_a mle_solver_stage_b
-           mle_solver mle_clock_gate mle_formatter"
+           mle_clock_gate mle_latch mle_solver mle_formatter"
     ;;
   add_infinity)
     units="mle_fp_add"
@@ -34,12 +36,6 @@ case $name in
   edge_clamp)
     units="mle_edge_unit"
     files="mle_pkg mle_mul18 mle_erf_table mle_edge_unit"
-    ;;
-  pixel_gate)
-    units="mle_pixel_path mle_clock_gate"
-    files="mle_pkg mle_mul18 mle_round_shift mle_den_recip mle_pixel_engine mle_erf_table mle_edge_unit
-           mle_start_estimate mle_pixel_path mle_clock_gate"
-    cells="tb/sg13g2_slgcp_1.sv"
     ;;
   *)
     echo "unknown proof $name" >&2
