@@ -43,3 +43,17 @@ LINT = $(GATESYN) lint --rules chip --portable \
 
 # equivalence of a level's netlist to its RTL: tools/equiv.sh LEVEL NETLIST STAGES RTL..
 EQUIV = tools/equiv.sh
+
+# each changed module of the tile against release 1.1, from reset
+RELEASE_BASE ?= 8cd8536
+RELEASE_MODULES ?= mle_pixel_path mle_solver_stage_a mle_solver_stage_b mle_tile_pass mle_formatter
+.PHONY: equiv-release
+equiv-release:
+	status=0; \
+	for module in $(RELEASE_MODULES); do \
+	  tools/equiv_release.sh $$module $(RELEASE_BASE) > build/equiv_release_$$module.log 2>&1; \
+	  result=$$?; \
+	  echo "$$module: exit $$result ($$(grep -o 'Verdict: [A-Z-]*' build/equiv_release_$$module.log | tail -n 1))"; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	exit $$status
