@@ -192,3 +192,105 @@ Expected tile: about 1,850,000 um2 of cells and about 130 mW, against
 170,000 um2. No further candidate of that size was found that keeps the
 schedule and the function: the rest of the tile is arithmetic at its
 minimum, its pipeline registers and the sums.
+
+Result
+------
+
+Run 007 built the recovered RTL (frozen at commit f0282ab) to GDS in the
+outlines that ``scripts/outline.py`` derives. The table compares it with
+run 006 by unit, from ``scripts/unit_table.py`` on each run's final netlist
+with sign-off's power and slack. Run 007's registers count the 6,396
+latches beside 10,231 flops. The settings' read multiplexer and the
+exclusive-or of the defaults now count with the handshake, whose snapshot
+registers they feed.
+
+========================  =========  =========  =========  =========  ========  ========
+unit                      area um2   area um2   registers  registers  power mW  power mW
+                          run 006    run 007    run 006    run 007    run 006   run 007
+========================  =========  =========  =========  =========  ========  ========
+pixel engines             595,255    596,678    3,546      3,546      46.11     46.58
+edge unit                 139,625    139,347    787        787        6.32      6.29
+edge tables               199,739    57,331     2,268      1,583      12.42     0.67
+pixel store               136,544    55,078     1,568      1,696      9.35      0.59
+sums                      130,776    131,994    847        847        8.31      8.55
+start estimate            43,591     42,376     204        204        2.27      2.20
+pixel path control        14,816     14,742     163        163        0.95      0.94
+solver A files            209,464    177,978    1,796      1,892      11.17     8.08
+solver A FP units         131,023    130,478    727        727        6.75      6.71
+solver B files            132,659    112,815    954        1,027      6.25      3.95
+solver B FP units         137,475    137,249    755        755        6.65      6.68
+solver parameters         45,995     20,692     512        544        2.73      0.29
+solver programs, control  21,870     22,606     209        209        1.49      1.51
+settings, three copies    148,327    48,183     1,536      1,568      4.51      0.00
+settings handshake        21,631     35,102     242        243        1.03      1.03
+pass control, headers     17,250     10,897     198        258        1.26      0.19
+formatter                 33,930     35,087     330        330        1.86      1.86
+bus registers, ring node  29,940     30,485     244        244        1.67      1.77
+clock tree                44,495     58,197     0          0          36.28     23.65
+other                     3,156      6,208      4          4          0.28      0.38
+total                     2,237,561  1,863,522  16,890     16,627     167.64    121.92
+========================  =========  =========  =========  =========  ========  ========
+
+The power target is met: 121.9 mW against 134 (sign-off's ``power_mw`` in
+run 007). The stores fell from 52 mW to 14 mW, and the clock tree from 36
+to 24 mW, since most of its sinks now sit behind gates that open a few
+times a pass. The gated words need their own branches, so the tree's area
+grew by 14,000 um2.
+
+The area target is missed. Sign-off's ``cell_area_um2`` is 1,860,800 um2
+against 1,677,000, 17% below run 006 and 11% over the target. Synthesis
+gives 115,094 cells and 1,601,011 um2. Three attempts were made and
+measured:
+
+#. The stores as latch arrays: the pixel store (synthesis 1,884,058 to
+   1,822,402 um2), then the solver's files and parameters (51,700 um2 less
+   on their own), the settings' three copies and the pass headers (64,844
+   um2 less on their own).
+#. The edge tables written by address, with two tables for the three slots
+   (114,564 um2 less at synthesis), the largest single saving.
+#. The smaller copies. The slots' engine operands as latch words cost
+   8,651 um2 more at synthesis, because their write register is as wide as
+   the store, and were dropped. The formatter's copy would need write
+   registers as well, since the solver hands over to the next slot at the
+   edge of ``result_valid``, and stays in flops. Latches without a clear in
+   place of tied clears would cost more, because in the layout one tie cell
+   serves eight clear pins.
+
+What limits the area: the arithmetic is at its minimum (engines 597,000,
+FP units 268,000, edge unit 139,000 and sums 132,000 um2, 61% of the tile),
+its pipeline flops follow the fixed schedule, stage A's ``E`` and ``z``
+files stay flops (review A1), and the gated words add 14,000 um2 of clock
+tree. The next candidate is stage A's ``E`` file opened a cycle early from
+the sums, which stage A alone reads, for about 40,000 um2. It would leave
+the tile about 8% over the target.
+
+Equivalence with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-release`` compares each changed module with release 1.1's
+(commit 8cd8536) from reset, with ``tools/equiv_release.sh`` and a budget
+of 600 s each (run 007, 18.5 minutes):
+
+======================  ================  ==================================================
+module                  verdict           reason
+======================  ================  ==================================================
+``mle_pixel_path``      not equivalent    The counterexample starts a table while the edge
+                                          unit is busy and a pass of slot 2 with no table
+                                          written since reset, which the interface's
+                                          assertions forbid. Two tables cannot match three
+                                          for such inputs.
+``mle_solver_stage_a``  no answer         No relation between the latches and the
+                                          release's flops was found within the budget.
+``mle_solver_stage_b``  no answer         As stage A.
+``mle_tile_pass``       no answer         As stage A.
+``mle_formatter``       equivalent        Unchanged, so the proof shows only that the job
+                                          runs.
+``mle_tile_settings``   not compared      The apply request rises one ring cycle later on
+                                          purpose (review A5), and the module has two
+                                          clocks.
+======================  ================  ==================================================
+
+The cycle behaviour at the tile's ports therefore rests on the locked
+testbench (12 runs, the same figures), the unit testbenches of the pixel
+path, the solver and the tile, and sign-off's simulations of the netlists,
+not on a proof.
