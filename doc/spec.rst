@@ -291,16 +291,16 @@ below 0.3 (so that ``1/s`` fits ``w_f``), ``sigma0`` lies outside
 ``[lo_s, hi_s]``, or a bound of ``x`` or ``y`` lies outside ``[-8, 8)``. A
 refused set leaves the applied one in force.
 
-========  ==========  =======  ======  =======
-name      default     name     lo      hi
-========  ==========  =======  ======  =======
-sigma0    1.3         x        -0.5    7.5
-limit_x   1.0         y        -0.5    7.5
-limit_y   1.0         N        1.0     1048576.0
-limit_lnN 0.5         b        0.0     4096.0
-limit_b   64.0        s        0.5     3.0
-limit_s   0.5
-========  ==========  =======  ======  =======
+=========  ==========  =======  ======  =========
+name       default     name     lo      hi
+=========  ==========  =======  ======  =========
+sigma0     1.3         x        -0.5    7.5
+limit_x    1.0         y        -0.5    7.5
+limit_y    1.0         N        1.0     1048576.0
+limit_lnN  0.5         b        0.0     4096.0
+limit_b    64.0        s        0.5     3.0
+limit_s    0.5
+=========  ==========  =======  ======  =========
 
 Schedule
 --------
@@ -539,16 +539,17 @@ as tall, and the core is then 1,337.76 um wide (2,787 sites). The die is
 .. figure:: ../runs/mle_tile_units.png
    :width: 60%
 
-   The tile's placement (run 006) with its cells coloured by unit, from
-   ``make picture-tile-units``. The solver fills the south-west, the pixel
+   The tile's placement (run 007) with its cells coloured by unit, from
+   ``make picture-tile-units``. The solver fills the south, the pixel
    engines and sums the east half around the start estimate, the edge unit
    and the settings the north-west, and the bus registers stand behind the
-   west pins. The pixel store and the erf tables are grey.
+   west pins. The latch words of the pixel store and the edge tables are
+   grey.
 
 .. figure:: ../runs/mle_tile_routed.png
    :width: 60%
 
-   The routed tile (run 006), signal wires on Metal2 to Metal4, from
+   The routed tile (run 007), signal wires on Metal2 to Metal4, from
    ``make picture-tile-routed``.
 
 The bus pins stand on Metal3 on the west and east edges, each east pin at
@@ -618,7 +619,7 @@ clocks, resets and test inputs in the corridor.
 .. figure:: ../runs/mle_top_west.png
    :width: 40%
 
-   The top's west region (run 006), from ``make picture-top-west``: the four
+   The top's west region (run 007), from ``make picture-top-west``: the four
    bank columns, the two 43.94 um pin channels between banks 0 and 1 and
    between banks 2 and 3, the strip east of the memories and the west edge
    of tile 0.
@@ -668,8 +669,12 @@ is split 2% in the tile and 1% in the top, because the drops add.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 818ffee. Every later RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The die of
-the tile is 1,486.08 x 2,222.64 um with a core of 1,480.32 x 2,215.08 um, and
-the die of the top is 6,805.92 x 2,271.78 um with a core of 6,798.24 x
-2,264.22 um, as derived under Floorplan.
+The RTL is frozen at commit f0282ab, after the tile's stores became latch
+arrays (``recovery.rst``); release 1.1's RTL was frozen at commit 818ffee.
+The recovered RTL passed the locked testbench, the unit testbenches and
+sign-off's coverage, and its mutation check caught 25 of 30 with the five
+survivors that ``signoff/pending`` gives, before its layouts were built. Every later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit. The die of the tile is 1,343.52 x 2,052.54 um with a core of
+1,337.76 x 2,044.98 um, and the die of the top is 6,310.08 x 2,101.68 um
+with a core of 6,302.40 x 2,094.12 um, as derived under Floorplan.
