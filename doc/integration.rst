@@ -5,14 +5,15 @@ Trachyte-MLE is delivered to the chip as one hard macro, ``mle_top``, in IHP
 SG13G2. The four fitting tiles (``mle_tile``) and the sixteen SRAMs are
 inside it and need no handling at the chip level, though the views of both
 levels are delivered. The block's ports, registers and protocols are
-specified in ``interface.rst``. Release 1.1 is not signed off: the tile's
-mutation score stays open (see the README).
+specified in ``interface.rst``. Release 1.2 is not signed off, because the
+tile's mutation score and cell area stay open (see the README).
 
 Figures taken from a layout name the run that made it. The present figures
-come from the layouts of run 006 (``runs/006_release_1_1.rst``), the
-layouts of release 1.1, which the flow of commit 09479b2 built at both
-levels. The pin and supply tables are generated from the block's abstract by
-``make pin-table`` and are refreshed with the layout.
+come from the layouts of run 007 (``runs/007_release_1_2.rst``), the
+layouts of release 1.2, which the flow of commit 71aafaf built at both
+levels from the RTL frozen at commit f0282ab. The pin and supply tables are
+generated from the block's abstract by ``make pin-table`` and are refreshed
+with the layout.
 
 Placement
 ---------
@@ -26,7 +27,7 @@ formatter. The block is characterized as built, without rotation or mirror.
 =======================  ===================================================
 item                     value
 =======================  ===================================================
-outline                  6,805.92 x 2,271.78 um (run 006)
+outline                  6,310.08 x 2,101.68 um (run 007)
 core                     3.84 um inside the west and east edges, 3.78 um
                          inside the south and north edges
 signal pins              261, on Metal3, 0.2 um wide and 1 um deep at the
@@ -56,25 +57,25 @@ in ``pins.rst``.
 =============  ======  ====  ====  ======  ========  ===========  ======
 group          dir     bits  edge  layer   bit 0 at  last bit at  pitch
 =============  ======  ====  ====  ======  ========  ===========  ======
-clk            input   1     west  Metal3  2,231.46
-ring_clk       input   1     west  Metal3  2,236.50
-ring_in        input   44    west  Metal3  1,970.64  2,150.82     4.20
-ring_rst_n     input   1     west  Metal3  2,246.58
-rst_n          input   1     west  Metal3  2,241.54
-scan_en        input   1     west  Metal3  2,251.62
-scan_in        input   16    west  Metal3  2,159.22  2,222.22     4.20
-scan_ring_in   input   1     west  Metal3  2,155.02
-test_mode      input   1     west  Metal3  2,256.66
-win_data       input   64    west  Metal3  15.12     279.72       4.20
-win_first      input   1     west  Metal3  10.92
-win_valid      input   1     west  Metal3  6.72
-win_credit     output  1     west  Metal3  283.92
-res_data       output  64    east  Metal3  622.02    867.72       3.78
-res_first      output  1     east  Metal3  871.50
-res_valid      output  1     east  Metal3  875.28
-ring_out       output  44    east  Metal3  1,400.70  1,567.02     3.78
-scan_out       output  16    east  Metal3  77.70     2,152.92     139.86
-scan_ring_out  output  1     east  Metal3  1,570.80
+clk            input   1     west  Metal3  2,061.36
+ring_clk       input   1     west  Metal3  2,066.40
+ring_in        input   44    west  Metal3  1,894.20  2,002.56     2.52
+ring_rst_n     input   1     west  Metal3  2,076.48
+rst_n          input   1     west  Metal3  2,071.44
+scan_en        input   1     west  Metal3  2,081.52
+scan_in        input   16    west  Metal3  2,007.60  2,045.40     2.52
+scan_ring_in   input   1     west  Metal3  2,005.08
+test_mode      input   1     west  Metal3  2,086.56
+win_data       input   64    west  Metal3  13.02     197.82       2.94
+win_first      input   1     west  Metal3  10.08
+win_valid      input   1     west  Metal3  7.14
+win_credit     output  1     west  Metal3  200.76
+res_data       output  64    east  Metal3  538.86    784.56       3.78
+res_first      output  1     east  Metal3  788.34
+res_valid      output  1     east  Metal3  792.12
+ring_out       output  44    east  Metal3  1,317.54  1,487.64     3.78
+scan_out       output  16    east  Metal3  70.14     1,990.38     128.52
+scan_ring_out  output  1     east  Metal3  1,491.42
 =============  ======  ====  ====  ======  ========  ===========  ======
 
 .. pin-groups-end
@@ -97,10 +98,10 @@ um from the block's lower left corner.
 ===  =========  ==========  =====  =====  ========  ========  =====
 pin  layer      straps      width  pitch  first at  last at   count
 ===  =========  ==========  =====  =====  ========  ========  =====
-VDD  TopMetal1  vertical    2.20   25.20  30.04     6,783.64  269
-VDD  TopMetal2  horizontal  2.20   75.60  55.18     2,247.58  30
-VSS  TopMetal1  vertical    2.20   25.20  17.44     6,796.24  270
-VSS  TopMetal2  horizontal  2.20   75.60  17.38     2,209.78  30
+VDD  TopMetal1  vertical    2.20   25.20  30.04     6,304.84  250
+VDD  TopMetal2  horizontal  2.20   75.60  55.18     2,096.38  28
+VSS  TopMetal1  vertical    2.20   25.20  17.44     6,292.24  250
+VSS  TopMetal2  horizontal  2.20   75.60  17.38     2,058.58  28
 ===  =========  ==========  =====  =====  ========  ========  =====
 
 .. supply-end
@@ -119,15 +120,18 @@ supplies ideal at its pins. It is shared out between the levels, because
 their drops add. The chip's own drop to the block's straps is outside this
 budget and must be budgeted by the chip.
 
-=====  =====================  ======================================
-level  share of the 3% limit  static drop at sign-off (run 006)
-=====  =====================  ======================================
-top    1% (12 mV)             0.166% (2.00 mV), an estimate
-                              with the tiles as abstracts
-tile   2% (24 mV)             0.055% (0.65 mV)
-=====  =====================  ======================================
+=====  =====================  =====================  =====================
+level  share of the 3% limit  ``VDD`` drop at        ``VSS`` drop at
+                              sign-off (run 007)     sign-off (run 007)
+=====  =====================  =====================  =====================
+top    1% (12 mV)             0.145% (1.74 mV)       0.169% (2.03 mV)
+tile   2% (24 mV)             0.078% (0.93 mV)       0.057% (0.68 mV)
+=====  =====================  =====================  =====================
 
-The power figure below is that of the sign-off power check on run 006, at
+The top's drops are estimates, because sign-off takes the tiles as
+abstracts there.
+
+The power figure below is that of the sign-off power check on run 007, at
 the typical corner (1.20 V, 25 C) with typical parasitics. Its activity is
 the testbench's ``workload`` run, the sustained workload at one fit every
 275 cycles of ``clk`` at 155 MHz, over 91.9 us of simulated time. Each tile
@@ -136,13 +140,13 @@ counts with the power of its own sign-off run on the same workload.
 =================================  ========
 part                               power
 =================================  ========
-four tiles                         671 mW
+four tiles                         488 mW
 sixteen SRAMs                      10 mW
-top's own cells (by difference)    29 mW
-block                              710 mW
+top's own cells (by difference)    30 mW
+block                              528 mW
 =================================  ========
 
-At 1.2 V the block draws about 0.59 A on average over the workload.
+At 1.2 V the block draws about 0.44 A on average over the workload.
 
 Clocks
 ------
@@ -159,20 +163,21 @@ ring_clk    40 ns, 25 MHz           40 ns, 25 MHz            1.2 / 0.05 ns
 
 The insertion delay from each clock pin to the block's registers (the tiles'
 included) is given below, from the delivered netlists and parasitics of run
-006, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The mean is
-midway between the early and late arrival of each register, as the port
-budgets count it. The SRAMs' clock pins run early on purpose and are left
-out. The Liberty views carry the clock tree delay as clock tree paths on
-``clk`` and ``ring_clk``, whose earliest arrival is the SRAMs'.
+007, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The registers
+are the flops and the latches of the tiles' stores. The mean is midway
+between the early and late arrival of each register, as the port budgets
+count it. The SRAMs' clock pins run early on purpose and are left out. The
+Liberty views carry the clock tree delay as clock tree paths on ``clk`` and
+``ring_clk``, whose earliest arrival is the SRAMs'.
 
 ==========  ======  =========  =========  ==========  ==========
 clock       corner  registers  mean (ns)  earliest    latest
                                           (ns)        (ns)
 ==========  ======  =========  =========  ==========  ==========
-clk         slow    65,768     4.50       4.07        4.82
-clk         fast    65,768     1.79       1.63        1.91
-ring_clk    slow    5,023      1.90       1.69        2.03
-ring_clk    fast    5,023      0.84       0.78        0.89
+clk         slow    64,584     4.46       4.02        4.87
+clk         fast    64,584     1.78       1.61        1.94
+ring_clk    slow    5,155      1.92       1.72        2.10
+ring_clk    fast    5,155      0.85       0.79        0.92
 ==========  ======  =========  =========  ==========  ==========
 
 Every port budget counts from the mean clock arrival at the block's
@@ -304,18 +309,19 @@ Test
 Every flop is a scan flop. The chains run west to east through the feeder,
 the four tiles and the collector, from ``scan_in`` and ``scan_ring_in`` on
 the west edge to ``scan_out`` and ``scan_ring_out`` on the east edge. The
-lengths below are those of run 006's stitching (``scan_chains.txt`` of each
+lengths below are those of run 007's stitching (``scan_chains.txt`` of each
 level), the top's part plus four times the tile's.
 
 ============================  ========  ================================
 chains                        clock     length (flops)
 ============================  ========  ================================
-1, 2, 4, 8, 13, 14            clk       4,109
-0, 5, 6, 9, 10, 12            clk       4,110
-7, 11                         clk       4,113
-3, 15                         clk       4,114
-ring                          ring_clk  5,023
+1, 2, 4, 7, 8, 11, 13, 14     clk       2,693
+0, 3, 5, 6, 9, 10, 12, 15     clk       2,694
+ring                          ring_clk  1,059
 ============================  ========  ================================
+
+The tiles' stores are latch arrays, and their latches (6,396 in each tile)
+are not on the chains.
 
 ==============  ==============  ================  ==================================
 mode            ``scan_en``     ``test_mode``     use
@@ -327,11 +333,13 @@ shift           1               1                 scan shift at up to 25 MHz on 
 
 In ``test_mode`` the reset synchronizers pass the reset ports straight
 through, so the tester controls every reset. The clock gates take their test
-enable from ``scan_en``, so every gated flop shifts. A full load of the
-``clk`` chains takes 4,114 shift cycles (165 us at 25 MHz), and of the ring
-chain 5,023 (201 us). Only the functional and shift modes are timed. A
-capture cycle (``scan_en`` low, ``test_mode`` high) is not timed as a mode
-of its own.
+enable from ``scan_en``, so every gated flop shifts, and every latch word is
+open and follows its write register. A full load of the ``clk`` chains takes
+2,694 shift cycles (108 us at 25 MHz), and of the ring chain 1,059 (42 us).
+A latch word is tested by two capture cycles, one that writes it through
+its enable and one that reads it through its read multiplexer into a scan
+flop. Only the functional and shift modes are timed. A capture cycle
+(``scan_en`` low, ``test_mode`` high) is not timed as a mode of its own.
 
 The SRAMs have no test access from the chip. In each ``mle_sram`` wrapper
 the macro's BIST port is tied off (``A_BIST_EN`` and the other ``A_BIST_*``
@@ -344,22 +352,25 @@ Physical verification
 
 Sign-off runs the kit's DRC and LVS decks on the final GDS of each level,
 the top with the tiles and the SRAMs as black boxes, and both levels pass
-them in run 006.
+them in run 007.
 
-In the wells deck of the top's sign-off run, 1,040 NW.b1 markers lie inside
-the eight memories of banks 0 and 3, 130 in each macro, and sign-off sets
-them aside as inside the kit's macro. They are not in the layout. The kit's
-deck, run with the same switches by ``scripts/macro_wells.py``, finds no
-marker on the SRAM's GDS alone, as built (N), turned as in banks 0 and 2
-(W) or as in banks 1 and 3 (FW), and none on the top's final GDS cut around
-all sixteen memories. The markers arise only where the memories are checked
-as black boxes without their devices. The array's NWell strips of banks 0
-and 3 are then kept without their taps, each strip becomes a net of its own
-1.66 um from its neighbours, and these macros turn their array edges toward
-the top's rows. The strips of banks 1 and 2, which face each other across
-4.58 um without rows, are left out. The layout needs no change.
+In the wells deck of the top's sign-off run (run 007), 1,040 NW.b1 markers
+lie inside the eight memories of banks 0 and 3, 130 in each macro, and
+sign-off sets them aside as inside the kit's macro. They are not in the
+layout. The kit's deck, run with the same switches by
+``scripts/macro_wells.py`` on run 006's layouts, finds no marker on the
+SRAM's GDS alone, as built (N), turned as in banks 0 and 2 (W) or as in
+banks 1 and 3 (FW), and none on the top's final GDS cut around all sixteen
+memories. The script was not run again on run 007's layouts, whose memories
+stand in the same columns and orientations. The markers arise only where the
+memories are checked as black boxes without their devices. The array's NWell
+strips of banks 0 and 3 are then kept without their taps, each strip becomes
+a net of its own 1.66 um from its neighbours, and these macros turn their
+array edges toward the top's rows. The strips of banks 1 and 2, which face
+each other across 4.58 um without rows, are left out. The layout needs no
+change.
 
-The script repeats these runs in 65 s (run 006)::
+The script repeats these runs in 65 s (run 006's layouts)::
 
     $PYTHON_EXE scripts/macro_wells.py --reference build/signoff/mle_top/drc/checked.gds
 
@@ -404,10 +415,12 @@ The platform has one set of extraction rules, the nominal one, so the
 parasitics are extracted once. The slow and fast files take its capacitance
 up and down by 12%, as the sign-off extraction does, with the resistance as
 extracted. The extraction is the flow's own. Sign-off extracts the same
-layout with another extractor. In run 006 the worst setup slack of the tile
-at the slow corner reads 0.257 ns with the delivered parasitics against
-0.254 ns with sign-off's, and hold at the fast corner 0.111 ns against
-0.101 ns.
+layout with another extractor. In run 007 the hold slack of the tile at
+the fast corner reads 0.115 ns with the delivered parasitics against
+0.091 ns with sign-off's. Setup at the slow corner reads 0.000 ns with
+both, because the paths into the stores' open latches borrow time up to
+zero slack. The worst flop-to-flop path has +0.101 ns at sign-off and was
+not timed on its own with the delivered parasitics.
 
 The SDC of each mode is the project's constraint file
 (``constraints/mle_LEVEL_MODE.sdc``) as the integrator reads it. The
@@ -433,10 +446,10 @@ Read-back
 
 ``make views`` reads each view back once and fails when a read fails. The
 report is ``build/views/reports/readback.txt``. The figures below are from
-the views of run 006's layouts.
+the views of run 007's layouts.
 
 =========  ============================================  ================================
-view       read by                                       result (run 006)
+view       read by                                       result (run 007)
 =========  ============================================  ================================
 LEF        a fresh database, with the kit's technology   both levels read, sizes and pins
            and cell LEFs, and for the top the SRAM's     as in the layout
@@ -461,30 +474,30 @@ tiles.
 comparison                         corner  setup, largest   hold, largest
                                            difference       difference
 =================================  ======  ===============  ===============
-tile model, 521 ports              slow    -0.011 ns        -0.003 ns
+tile model, 521 ports              slow    -0.010 ns        +0.002 ns
 tile model, 521 ports              fast    -0.006 ns        +0.002 ns
-tile model in the top, 30 edges    slow    -0.011 ns        +0.003 ns
-tile model in the top, 30 edges    fast    -0.006 ns        -0.003 ns
-top model, 255 ports               slow    -0.010 ns        -0.005 ns
-top model, 255 ports               fast    -0.002 ns        -0.001 ns
+tile model in the top, 30 edges    slow    -0.010 ns        -0.001 ns
+tile model in the top, 30 edges    fast    -0.006 ns        -0.001 ns
+top model, 255 ports               slow    -0.008 ns        -0.006 ns
+top model, 255 ports               fast    -0.003 ns        -0.002 ns
 =================================  ======  ===============  ===============
 
 A difference is the model's slack minus the netlist's. The typical models
 agree as closely. The reset ports are left out of the table, because the
 models carry no maximum-delay bound for them. Their recovery arcs read up to
-1.7 ns (tile) and 4.2 ns (top) more setup slack than the bounded netlist
+1.8 ns (tile) and 4.2 ns (top) more setup slack than the bounded netlist
 paths at the slow corner.
 
 With the delivered constraints, netlists and parasitics the whole block
-(flat) has 0.345 ns of setup slack at the slow corner and 0.111 ns of hold
-slack at the fast one in the functional mode, and 16.10 and 0.111 ns in the
-shift mode (run 006). The top's own paths, with the tiles' models, have
-0.716 ns of setup slack at the slow corner and 0.138 ns of hold slack at the
-fast one. These top figures rest on the tiles' abstracts and are estimates,
-as are the top's sign-off slack and static drop. The flat figures are not.
-The tile views that the flow writes for the top take the same corner
-parasitics as the delivered views, so the top's flow and sign-off time the
-tiles as the delivered views do.
+(flat) has 0.000 ns of setup slack at the slow corner, where the tiles'
+latches borrow, and 0.115 ns of hold slack at the fast one, in the
+functional and the shift mode alike (run 007). The top's own paths, with the
+tiles' models, have 0.876 ns of setup slack at the slow corner and 0.124 ns
+of hold slack at the fast one in the functional mode. These top figures rest
+on the tiles' abstracts and are estimates, as are the top's sign-off slack
+and static drop. The flat figures are not. The tile views that the flow
+writes for the top take the same corner parasitics as the delivered views,
+so the top's flow and sign-off time the tiles as the delivered views do.
 
 The GDS, LEF and netlists of the top were read, but the GDS was not run
 through DRC or LVS here, which sign-off covers on the same layouts.
