@@ -12,108 +12,132 @@ after its dispatch.
 
 ![routed top](runs/mle_top_routed.png)
 
-The routed top, 6,805.92 x 2,271.78 um: the sixteen SRAMs in four upright
+The routed top, 6,310.08 x 2,101.68 um: the sixteen SRAMs in four upright
 bank columns at the west end, the four tiles, and the collector at the east
-end (run 006).
+end (run 007).
 
 ## Status
 
 The block is **not signed off**. Both levels are routed to GDS from committed
-scripts and every figure below is met except the tile's mutation score: 24
-of the tile's 30 mutants are caught, against at least 26. The tile's whole
-sign-off therefore ends `SIGNOFF OPEN`, and the top's, whose `levels` check
-follows the tile's verdict, ends `SIGNOFF OPEN` too. Release 1.1 (below)
-was cut from these layouts with that item open.
+scripts, and every target of the specification below is met except two
+items of the tile: its mutation score (25 of the tile's 30 mutants are
+caught, against at least 26) and its cell-area target (1,860,800 um2
+against 1,677,000). The tile's whole sign-off therefore ends `SIGNOFF
+OPEN`, and the top's, whose `levels` check follows the tile's verdict, ends
+`SIGNOFF OPEN` too. Release 1.2 (below) was cut from these layouts with
+those items open.
 
-The figures come from run 006 (`runs/006_release_1_1.rst`): the layouts of
-the flow at commit 09479b2, built from the RTL frozen at commit 818ffee and
-signed with `signoff run` whole at each level, the tile first. `make
-signoff` and `make -j4 signoff` build the same layouts (equal DEF files at
-both levels) and give the same sign-off figures at the pinned thread count.
+The figures come from run 007 (`runs/007_release_1_2.rst`): the layouts of
+the flow at commit 71aafaf, built from the RTL frozen at commit
+f0282ab and signed with `signoff run` whole at each level, the tile first.
+The tile's stores are latch arrays since release 1.1, which takes its cells
+from 2,236,400 to 1,860,800 um2 and its power from 167.6 to 121.9 mW
+(`doc/recovery.rst` gives the tile by unit, the plan and its review).
 
-| target | required | measured (run 006) | state |
+| target | required | measured (run 007) | state |
 | --- | --- | --- | --- |
-| compute clock, slow corner | 6.45 ns | setup +0.254 ns (tile), +0.565 ns (top) | met |
-| hold, fast corner | >= 0 | +0.101 ns (tile), +0.124 ns (top) | met |
+| compute clock, slow corner | 6.45 ns | setup 0.000 ns at the tile (latches borrow up to their closing edge, worst flop path +0.101 ns), +0.784 ns (top) | met |
+| hold, fast corner | >= 0 | +0.091 ns (tile), +0.109 ns (top) | met |
 | ring clock | 40 ns, asynchronous | in the slack above; crossings pass | met |
-| modes | func and shift, full scan, clock gating | 16 chains on clk (4,109 to 4,114 flops), 1 on ring_clk (5,023), every chain flushed (`make check-scan`) | met |
+| modes | func and shift, full scan, clock gating | 16 chains on clk (2,693 to 2,694 flops), 1 on ring_clk (1,059), every chain flushed (`make check-scan`); the stores' 6,396 latches are tested through their write registers and read multiplexers | met |
 | sustained throughput | 275 cycles a fit | 275 (bench `workload`, FIGURE cycles_per_fit) | met |
 | fit latency | <= 3,300 cycles, one value | 3,282, spread 0 (FIGURE fit_latency_cycles, fit_latency_spread_cycles) | met |
-| tile size | 131,000 cells | 130,840 synthesized | met |
-| tile outline | die <= 3,310,000 um2 | 1,486.08 x 2,222.64 um, 3,303,020.85 um2 (sign-off's die_area_um2) | met |
-| top outline | die <= 15,510,000 um2 | 6,805.92 x 2,271.78 um, 15,461,552.94 um2 (sign-off's die_area_um2) | met |
-| utilization, tile | 68% | 68.2% | met |
-| utilization, top regions | 62% | 62.6% | met |
+| tile size | 131,000 cells planned | 115,094 synthesized | met |
+| tile cell area | <= 1,677,000 um2 | 1,860,800 um2 (sign-off's cell_area_um2; run 006 2,236,400) | open |
+| tile power, workload | <= 134 mW | 121.9 mW (sign-off's power_mw, typical corner; run 006 167.6) | met |
+| tile outline | die <= 3,310,000 um2 | 1,343.52 x 2,052.54 um, 2,757,628.54 um2 (sign-off's die_area_um2) | met |
+| top outline | die <= 15,510,000 um2, about three times as long as tall | 6,310.08 x 2,101.68 um, 13,261,768.93 um2 (sign-off's die_area_um2), 3.0 | met |
+| utilization, tile | 68% | 68.0% | met |
+| utilization, top regions | 62% | 62.3% | met |
 | channels between tiles | <= 15 um | 14.88 um | met |
-| east/west pin offset | 0 | 0 um, 261 pairs, 783 meetings | met |
-| skew, all compute flops | <= 0.6 ns | 0.353 ns slow, 0.148 ns fast (flat, sign-off parasitics); neighbouring tiles 0.034 ns against 0.15 | met |
-| flat timing, top with four tiles | >= 0 | setup +0.362 ns slow, hold +0.101 ns fast | met |
-| SRAM clock lead | >= 0.8 ns slow, 0.5 ns fast | 1.905 ns, 0.668 ns (flow, clock tree stage) | met |
-| hold buffers | < 2% of cell area | 0.03% (tile), 1.15% (top) | met |
-| static IR drop | 3% (2% tile, 1% top) | 0.055% (tile), 0.166% (top), supplies ideal at the pins | met |
-| power, workload | reported | 167.6 mW a tile, 710 mW the block (typical corner) | reported |
+| east/west pin offset | 0 | 0 um | met |
+| skew, all compute flops | <= 0.6 ns | 0.358 ns slow, 0.147 ns fast (flat, sign-off parasitics); neighbouring tiles 0.090 ns against 0.15 | met |
+| flat timing, top with four tiles | >= 0 | setup 0.000 ns slow (latches), hold +0.091 ns fast | met |
+| SRAM clock lead | >= 0.8 ns slow, 0.5 ns fast | 1.858 ns, 0.624 ns (flow, clock tree stage) | met |
+| hold buffers | < 2% of cell area | 0.13% (tile), 1.00% (top) | met |
+| static IR drop | 3% (2% tile, 1% top) | 0.078% (tile), 0.169% (top), supplies ideal at the pins | met |
+| power, block | reported | 528 mW the block (typical corner) | reported |
 | DRC, LVS, main rules | clean | 0 markers and LVS pass at both levels | met |
 | DRC, kit's extra rules | clean | drc 3 of 3 and lvs pass at both levels (`--only decks`, `extra_rules` on) | met |
 | global route | no overflow | 0 at both levels | met |
-| mutation score | 26 of 30 (85%) | 24 of 30 (tile), 28 of 30 (top) | open at the tile |
+| mutation score | 26 of 30 (85%) | 25 of 30 (tile), 28 of 30 (top) | open at the tile |
 
 Open items stand in `signoff/pending`, each with its best figure, cause and
-the attempts made on it. The one open item is the tile's mutation score.
-Sign-off's prover gave no answer on any of the six survivors within its
-fixed 20 s of CPU, which the configuration's `patience` does not lengthen.
-The project's own proofs (`make proofs`, `tests/formal/`) show that three
-of them (0, 7 and 17) change no output of their unit with every input free,
-and that survivor 14 changes the FP adder's result only when both operands
-are infinite, which no tile input was found to produce. Survivors 1 and 28
-gave no answer within 300 s, and stand as a listed miss under `proofs`. No
-test catches any of the six. `runs/006_release_1_1.rst` gives each outcome.
+attempts. The tile's five surviving mutants change no output for any input
+that the interface allows, so no test can catch them: the project's own
+proofs (`make proofs`, `tests/formal/`) show it for survivors 0, 7 and 16
+with every input of their unit free, and bounds on the values that reach
+them show it for 13 (the stage B adder meets no two infinities) and 1 (the
+N-N Fisher sum stays below 2^27, so its bit 37 is never set). Sign-off's
+own prover stops each proof at 20 s of CPU, which `patience` does not
+lengthen, so the row starts with `tool:`. The proof of survivor 1 gives no
+answer within 300 s and stands as a listed miss under `proofs`. The cell
+area misses its target after three attempts (`doc/recovery.rst`, Result):
+the arithmetic that the fit needs is 61% of the tile.
 
-`make ci` passes on a clean clone of commit 8cd8536 with an empty HOME in
-21 minutes: 13 steps passed, 2 failed as listed (the unit proofs and the
-tile's mutants).
+`make ci` on a clean clone of commit ace9de5 with an empty HOME: 13 steps
+passed, 2 failed as listed (the unit proofs and the tile's mutants), in 92
+minutes beside the whole and release runs. Its routed databases equal run
+007's byte for byte at both levels. `make signoff` from a clean checkout
+was not run on run 007's layouts.
 
 ![tile placement by unit](runs/mle_tile_units.png)
 
-The tile's placement (run 006), cells coloured by unit (`make
-picture-tile-units`): the solver in the south-west, the pixel engines and
-sums in the east half around the start estimate, the edge unit and the
-settings in the north-west, and the bus registers behind the west pins. The
-routed tile and the top's west region with its bank columns and pin
-channels are drawn by `make picture-tile-routed` and `make
-picture-top-west` (`runs/mle_tile_routed.png`, `runs/mle_top_west.png`).
+The tile's placement (run 007), cells coloured by unit (`make
+picture-tile-units`): the solver in the south, the pixel engines and sums in
+the east half around the start estimate, the edge unit and the settings in
+the north-west, the bus registers behind the west pins, and the latch words
+of the pixel store and the edge tables in grey between them. The routed
+tile and the top's west region with its bank columns and pin channels are
+drawn by `make picture-tile-routed` and `make picture-top-west`
+(`runs/mle_tile_routed.png`, `runs/mle_top_west.png`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 8cd8536. Its layouts are those of run 006, built by
-the flow files of commit 09479b2, which the release commit holds unchanged;
-the commits after it change documents and records only. It is **not signed
-off**: `signoff run --release` ends `SIGNOFF FAIL` at `mle_tile` (28
-passed; failed: mutants, 24 of 30 caught) and `SIGNOFF FAIL` at `mle_top`
-(30 passed; failed: levels, which follows the tile's release verdict), on
-the same layouts as the whole runs, whose figures `record` found unchanged
-(`runs/006_release_1_1.rst`). Every figure in the table above comes from
-run 006's whole runs and own checks.
+Release 1.2 is commit 6ac258b. Its layouts are those of run 007,
+built by the flow files of commit 71aafaf from the RTL frozen at
+commit f0282ab. It is **not signed off**: `signoff run --release` ends
+`SIGNOFF FAIL` at `mle_tile` (27 passed; failed: mutants, 25 of 30, and
+goals, the cell area), on the same layouts as the whole runs, with `record`
+finding every figure unchanged (`runs/007_release_1_2.rst`). The top's
+release run had not ended when the release was recorded, so its verdict is
+not given here; its `levels` check follows the tile's release verdict.
+Every figure in the table above comes from run 007's whole runs and own
+checks.
 
 A release of over 10,000 cells leaves the kit's extra DRC rules out. They
 were run on each level's final GDS in a run of their own (`--only decks`
 with `extra_rules` on), with the tiles and SRAMs as black boxes in the
-top's run, as in its main run: drc 3 of 3 and lvs passed at the tile
-(5,949 s) and at the top (2,051 s).
+top's run: drc 3 of 3 and lvs passed at the tile (1,959 s) and at the top
+(1,043 s).
 
 Items that stay open:
 
-- the tile's mutation score, 24 of 30 against 26, and the two survivor
-  proofs that give no answer within 300 s (`signoff/pending`);
+- the tile's mutation score, 25 of 30 against 26, with the sign-off
+  prover's fixed CPU limit, and the one survivor proof that gives no
+  answer within 300 s (`signoff/pending`);
+- the tile's cell area, 1,860,800 um2 against 1,677,000 (`signoff/pending`,
+  `doc/recovery.rst`);
 - the top's sign-off slack and static drop rest on the tiles' abstracts;
   the flat timing of the whole hierarchy above is the project's own check
   (`make checks`) on sign-off's netlists and parasitics;
 - the static drop is taken with supplies ideal at the block's pins, and the
-  power with activity from a run without cell delays.
+  power with activity from a run without cell delays;
+- the cycle behaviour of the changed modules against release 1.1 rests on
+  the testbenches, since the equivalence tool proved none of them (`make
+  equiv-release`, `doc/recovery.rst`);
+- the apply handshake finishes one ring cycle later than in release 1.1
+  (`doc/interface.rst`, Apply handshake).
 
-The hand-off views (GDS, LEF, Liberty at three corners, netlists with and
-without supplies, SPEF at three corners and the SDC of each mode) are built
-by `make views` and described, with what was read back, in
-`doc/integration.rst`.
+## Release 1.1
+
+Release 1.1 is commit 8cd8536, whose layouts are those of run 006
+(`runs/006_release_1_1.rst`), built by the flow files of commit 09479b2
+from the RTL frozen at commit 818ffee, with the stores in flops: 2,236,400
+um2 of cells and 167.6 mW a tile. It was not signed off either: `signoff
+run --release` ended `SIGNOFF FAIL` at `mle_tile` (failed: mutants, 24 of
+30) and at `mle_top` (failed: levels). The kit's extra DRC rules passed at
+both levels in runs of their own.
 
 ## Release 1.0
 
@@ -134,6 +158,8 @@ for both corners), so its layouts differ slightly from release 1.1's.
 - `doc/integration.rst`: notes for chip integration, and `doc/pins.rst`,
   every pin.
 - `doc/design_review.rst`: the review table.
+- `doc/recovery.rst`: the tile by unit, the plan that made its stores latch
+  arrays, and run 006 against run 007.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 - `tools/README.rst`: each tool's version and the steps it runs.
@@ -155,6 +181,7 @@ and equivalence tools and how each step uses them are described in
 | `make eco-tile eco-top` | both levels to GDS, one stage at a time, with the ECO stage |
 | `make views` | the hand-off views of both levels, and their read-back |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level and the project's own checks |
+| `make equiv-release` | each changed module of the tile against release 1.1's, from reset |
 | `make proofs` | proofs on the units that each of the tile's surviving mutants changes no output, with a bad-input run for each |
 | `make pictures` | pictures of the routed tile, the tile's placement by unit and the top's west region, into `build/pictures/` |
 | `make checks` | the project's own checks alone: flat timing, skew, utilization, channels, hold buffers, pin offset, four-state reset, scan flush and fit latency |
