@@ -25,7 +25,7 @@ include flow/views.mk
 include flow/pictures.mk
 include tests/formal/formal.mk
 
-.PHONY: synth lint bench model equiv equiv-tile equiv-top signoff ci
+.PHONY: synth lint bench snapshot model equiv equiv-tile equiv-top signoff ci
 
 # synthesis
 synth: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -41,6 +41,11 @@ bench:
 	else \
 	  signoff run signoff/mle_top.toml --only design,bench --out build/signoff_bench; \
 	fi
+
+# the tile's snapshot bench, then the same bench expecting the snapshot at the
+# request's fall, which must fail
+snapshot:
+	bash tests/snapshot/run.sh +seed=1
 
 # reference model: its own checks, and the committed vectors against a fresh run
 model:

@@ -15,3 +15,10 @@ max = 1677000
 [[goal]]
 figure = "power_mw"
 max = 134
+
+# the tile alone, with refreshes timed just before fits leave it, so that a
+# snapshot retaken after the acknowledge shows in fits_done
+[[extra_bench]]
+top = "mle_snapshot_tb"
+files = ["tb/sg13g2_slgcp_1.sv", "tests/snapshot/mle_snapshot_tb.sv"]
+plusargs = ["+seed=1"]
