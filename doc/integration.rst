@@ -354,23 +354,38 @@ Sign-off runs the kit's DRC and LVS decks on the final GDS of each level,
 the top with the tiles and the SRAMs as black boxes, and both levels pass
 them in run 007.
 
+The tile's abstract carries the antenna areas of its pins, so the top's
+router repairs nets across the tile's edge as its own. A stricter copy of
+the kit's antenna deck, which credits a diode only where the metals up to
+the layer being judged already join it, was run once on the top's final
+GDS of run 007, the tiles and memories included. It gave no marker on any
+layer (77 minutes). The copy is made from the kit's deck at run
+time::
+
+    D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+    sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+        -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+        -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+    klayout -b -r strict.drc -rd input=GDS -rd topcell=mle_top -rd report=antenna.lyrdb
+
 In the wells deck of the top's sign-off run (run 007), 1,040 NW.b1 markers
 lie inside the eight memories of banks 0 and 3, 130 in each macro, and
 sign-off sets them aside as inside the kit's macro. They are not in the
 layout. The kit's deck, run with the same switches by
-``scripts/macro_wells.py`` on run 006's layouts, finds no marker on the
+``scripts/macro_wells.py`` on run 007's layouts, finds no marker on the
 SRAM's GDS alone, as built (N), turned as in banks 0 and 2 (W) or as in
-banks 1 and 3 (FW), and none on the top's final GDS cut around all sixteen
-memories. The script was not run again on run 007's layouts, whose memories
-stand in the same columns and orientations. The markers arise only where the
-memories are checked as black boxes without their devices. The array's NWell
-strips of banks 0 and 3 are then kept without their taps, each strip becomes
-a net of its own 1.66 um from its neighbours, and these macros turn their
-array edges toward the top's rows. The strips of banks 1 and 2, which face
-each other across 4.58 um without rows, are left out. The layout needs no
-change.
+banks 1 and 3 (FW), and none on the top's final GDS cut around one memory
+or around all sixteen. On the GDS that sign-off checked, with the memories
+as black boxes, the same windows give 130 NW.b1 markers in the one memory
+and 520 in each of banks 0 and 3, the sign-off run's 1,040. The markers
+arise only where the memories are checked as black boxes without their
+devices. The array's NWell strips of banks 0 and 3 are then kept without
+their taps, each strip becomes a net of its own 1.66 um from its
+neighbours, and these macros turn their array edges toward the top's rows.
+The strips of banks 1 and 2, which face each other across 4.58 um without
+rows, are left out. The layout needs no change.
 
-The script repeats these runs in 65 s (run 006's layouts)::
+The script repeats these runs in 93 s with two jobs (run 007's layouts)::
 
     $PYTHON_EXE scripts/macro_wells.py --reference build/signoff/mle_top/drc/checked.gds
 

@@ -259,7 +259,7 @@ address    name          type  contents
 0x10       command       W     bit 0 ``apply``, bit 1 ``refresh``
 0x11       status        R     bit 0 ``busy``, bit 1 ``done``, bit 2
                                ``refused``, bit 3 ``defaults``
-0x12       fits_done     R     snapshot, fits whose results left the tile
+0x12       fits_done     R     snapshot, fits whose word 5 has left the tile
 0x13       fits_flagged  R     snapshot, fits with any flag set
 0x3F       scratch       RW    no effect
 =========  ============  ====  ================================================
@@ -298,6 +298,11 @@ an acknowledge in the compute domain, each through a two-stage synchronizer.
    ``done`` or ``refused`` result into its registers and lowers the request.
 #. The compute side sees the request fall and lowers the acknowledge. The
    ring side sees it fall and clears ``busy``.
+
+The snapshot hold registers are loaded once, in the cycle in which the
+acknowledge rises, and keep their values while the request is still high.
+A refresh sets ``done`` and clears ``refused``. An apply sets ``done`` when
+it copies the held set and ``refused`` when the set fails its checks.
 
 The hold registers are loaded only by step 1 and step 2 and, after the cycle
 of their load, are cleared by neither reset, so a copy never sees a value

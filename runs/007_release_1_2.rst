@@ -162,6 +162,44 @@ stays below 2^27. No test can catch either, so none was added, and the
 tile's score stays at 25 of 30 in ``signoff/pending``, with the prover's
 fixed CPU limit as a ``tool:`` row.
 
+The prover's limit was tried again on 2026-12-23 with ``patience = 15``
+in a scratch configuration that includes ``signoff/mle_tile.toml``
+(``--only mutants``, four threads, 37 minutes). The result was the same,
+25 of 30 with 2 proved equivalent, and every proof command again ran under
+``prlimit --cpu=20`` (``--cpu=24`` for the seven proofs of spread), while
+the bench runs beside them took no CPU limit at all.
+
+The control draw left three survivors, which the bar of 14 of 20 allows
+(17 caught):
+
+- 95, bit 3 of the pixel path's ``issue_count`` set in every cycle that
+  neither starts nor continues an issue. Every reader of the count is
+  qualified by ``issuing``, and the count restarts at zero when issuing
+  begins. The engines sample the pixel number that it gives at their
+  phase-3 entries too, but only as the data of an invalid pixel, whose
+  addends the sums drop. No output changes.
+- 104, engine 1's ``in_first`` register taking the inverse of its next
+  value. Engine 1 never issues a first pixel, so the only effect is one
+  first flag in the first pixel period after reset, with its valid bit
+  clear. It restarts the sums before any pass's first pixel can reach them,
+  from a zero start it changes no sum register, and the first pixel of the
+  first pass restarts every sum again. No output changes.
+- 106, the compute side's ``pending`` left high after the acknowledge. A
+  refresh then takes the snapshots again in every cycle until the request
+  falls, so ``fits_done`` and ``fits_flagged`` can count a fit that left
+  the tile after the acknowledge. The new bench ``tests/snapshot/`` (an
+  ``[[extra_bench]]`` of the tile) times its refreshes so that a fit leaves
+  a few cycles after the acknowledge, and catches the mutant: applied by
+  hand to a copy of ``mle_handshake_compute``, it fails with 8 wrong
+  counts in 36 refreshes (``BENCH FAIL refresh 11``). With the real design
+  it passes, and ``make snapshot`` also runs it with the expected
+  snapshot moved to the request's fall, which must fail (7 wrong counts).
+
+For 95 and 104 a miter on the pixel path, with the harness of
+``sum_bit``, was tried and gave no answer within 600 s, as did the bad
+input of each, so neither was kept in ``make proofs``. They stand on the
+reasoning above.
+
 The kit's extra DRC rules
 -------------------------
 
@@ -188,11 +226,58 @@ Release runs
 
 A release admits no open item, so the tile's mutation score and its cell
 area fail it. Every other check passed, and ``record`` found every figure
-equal to the whole run's within its tolerance. The top's release run was
-started beside the tile's, to finish in time, and had passed every check
-up to ``drc`` and ``macros`` when this record was written; its later
-checks and its verdict, whose ``levels`` item follows the tile's release
-report, are not recorded here.
+equal to the whole run's within its tolerance.
+
+The top's first release run was started beside the tile's and stopped
+with the session after ``gatesim``. It was run again, with no other whole
+run beside it, on the same layouts and the tile's release report with six
+threads (67 minutes)::
+
+    mle_top   PASS  mutants      2 of 2 items passed, 3995 s
+    mle_top   FAIL  levels       0 of 1 items passed, 0 s
+              fail mle_tile: build/signoff/release_tile/report.json says FAIL
+    mle_top   PASS  goals        4 of 4 items passed, 0 s
+    mle_top   PASS  record       18 of 18 items passed, 0 s
+    mle_top   SIGNOFF FAIL mle_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Every check of the top's own passed, with setup +0.784 ns, hold +0.109 ns
+and 527.84 mW as in the whole run. Its ``levels`` check fails because the
+tile's release fails.
+
+From a clean checkout
+---------------------
+
+``make signoff`` was run on 2026-12-23 in a fresh clone of commit a468765,
+with an empty build folder and an empty HOME, after the top's release run
+had ended. Its layout targets were built first by the same clone (5.5
+minutes), then ``make signoff`` ran the whole sign-off of each level, the
+floorplan check and the own checks (119 minutes)::
+
+    mle_tile  SIGNOFF OPEN mle_tile (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, macros, rebuilt, levels, faults
+    mle_top   SIGNOFF OPEN mle_top (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, faults
+    floorplan tile: PASS, top: PASS
+    checks    9 passed, 0 failed
+
+The routed DEF files and final netlists of both levels equal run 007's,
+and every figure of each report, run times aside, equals the whole run's. The GDS
+files differ only in the time stamps of their library and structure
+records. ``signoff lock`` passed.
+
+The snapshot bench
+------------------
+
+With ``tests/snapshot/`` added as an ``[[extra_bench]]`` of the tile
+(commit aae3e04), ``--only coverage,mutants`` at four threads on the same
+RTL (39 minutes)::
+
+    mle_tile  PASS  coverage     3 of 3 items passed, 467 s
+    mle_tile  OPEN  mutants      1 of 2 items passed, 1915 s
+                    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+                    note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+The control draw rises to 18 of 20 (90%), with survivor 106 caught. The
+five survivors of the full draw and the control survivors 95 and 104 are
+unchanged. Coverage stays at 98.98% of lines and 97.73% of branches.
 
 Before and after
 ----------------

@@ -70,16 +70,26 @@ with every input of their unit free, and bounds on the values that reach
 them show it for 13 (the stage B adder meets no two infinities) and 1 (the
 N-N Fisher sum stays below 2^27, so its bit 37 is never set). Sign-off's
 own prover stops each proof at 20 s of CPU, which `patience` does not
-lengthen, so the row starts with `tool:`. The proof of survivor 1 gives no
+lengthen (seen again with signoff 1.6d at `patience = 15`), so the row
+starts with `tool:`. The proof of survivor 1 gives no
 answer within 300 s and stands as a listed miss under `proofs`. The cell
 area misses its target after three attempts (`doc/recovery.rst`, Result):
 the arithmetic that the fit needs is 61% of the tile.
 
+The control draw leaves 95 and 104, which change no output from reset
+(`runs/007_release_1_2.rst`), and the bench `tests/snapshot/` (`make
+snapshot`, an extra bench of the tile's sign-off) catches 106, a snapshot
+retaken after the acknowledge. Control mutants are 18 of 20 with it and 17
+of 20 with the locked bench alone, which is what a release counts.
+
 `make ci` on a clean clone of commit ace9de5 with an empty HOME: 13 steps
 passed, 2 failed as listed (the unit proofs and the tile's mutants), in 92
 minutes beside the whole and release runs. Its routed databases equal run
-007's byte for byte at both levels. `make signoff` from a clean checkout
-was not run on run 007's layouts.
+007's byte for byte at both levels. `make signoff` in a fresh clone of
+commit a468765 with an empty build folder and an empty HOME gave the
+verdicts and figures above (tile and top `SIGNOFF OPEN`, every figure equal
+to run 007's, the floorplan check and all 9 own checks passing) in 119
+minutes after the layouts, and `signoff lock` passes.
 
 ![tile placement by unit](runs/mle_tile_units.png)
 
@@ -100,8 +110,9 @@ commit f0282ab. It is **not signed off**: `signoff run --release` ends
 `SIGNOFF FAIL` at `mle_tile` (27 passed; failed: mutants, 25 of 30, and
 goals, the cell area), on the same layouts as the whole runs, with `record`
 finding every figure unchanged (`runs/007_release_1_2.rst`). The top's
-release run had not ended when the release was recorded, so its verdict is
-not given here; its `levels` check follows the tile's release verdict.
+release run, on the same layouts and the tile's release report, ends
+`SIGNOFF FAIL` (30 passed; failed: levels) because the tile's release
+fails; every check of its own passes.
 Every figure in the table above comes from run 007's whole runs and own
 checks.
 
@@ -118,6 +129,10 @@ Items that stay open:
   answer within 300 s (`signoff/pending`);
 - the tile's cell area, 1,860,800 um2 against 1,677,000 (`signoff/pending`,
   `doc/recovery.rst`);
+- the control survivors 95 and 104 rest on reasoning: a miter on the pixel
+  path gave no answer for either within 600 s;
+- the snapshot bench times 8 of its 36 refreshes next to a fit in its
+  default run, which its 10 s budget allows;
 - the top's sign-off slack and static drop rest on the tiles' abstracts;
   the flat timing of the whole hierarchy above is the project's own check
   (`make checks`) on sign-off's netlists and parasitics;
@@ -174,13 +189,14 @@ and equivalence tools and how each step uses them are described in
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the reference model's checks, the unit proofs, sign-off's lock, design, bench and mutation checks at both levels, the flow at full size through detailed routing at both levels, the early sign-off checks, equivalence of the last netlists and the floorplan check |
+| `make ci` | the test command: the reference model's checks, the unit proofs, the tile's snapshot bench, sign-off's lock, design, bench and mutation checks at both levels, the flow at full size through detailed routing at both levels, the early sign-off checks, equivalence of the last netlists and the floorplan check |
 | `make bench` | the top-level testbench runs in Verilator and the four-state simulator |
 | `make model` | the reference model's checks and the test vectors |
 | `make synth` | synthesis of both levels |
 | `make eco-tile eco-top` | both levels to GDS, one stage at a time, with the ECO stage |
 | `make views` | the hand-off views of both levels, and their read-back |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level and the project's own checks |
+| `make snapshot` | the tile's snapshot testbench, then the same bench expecting the snapshot at the request's fall, which must fail |
 | `make equiv-release` | each changed module of the tile against release 1.1's, from reset |
 | `make proofs` | proofs on the units that each of the tile's surviving mutants changes no output, with a bad-input run for each |
 | `make pictures` | pictures of the routed tile, the tile's placement by unit and the top's west region, into `build/pictures/` |
