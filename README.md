@@ -82,10 +82,14 @@ snapshot`, an extra bench of the tile's sign-off) catches 106, a snapshot
 retaken after the acknowledge. Control mutants are 18 of 20 with it and 17
 of 20 with the locked bench alone, which is what a release counts.
 
-`make ci` on a clean clone of commit ace9de5 with an empty HOME: 13 steps
-passed, 2 failed as listed (the unit proofs and the tile's mutants), in 92
-minutes beside the whole and release runs. Its routed databases equal run
-007's byte for byte at both levels. `make signoff` in a fresh clone of
+`.ci/run` on a clean clone of commit 3f9c242 with an empty HOME, in 81
+minutes: 13 steps passed (the snapshot bench among them), 2 failed as
+listed (the unit proofs and the tile's mutants), and `function-tile`
+stopped at once because its output folder held files of an earlier CI run
+that had been stopped in the same build folder. The same command with a
+fresh `--out` passed lock, design, bench and coverage, the snapshot bench
+included. A clean clone of commit ace9de5 gave the same routed databases as
+run 007, byte for byte at both levels. `make signoff` in a fresh clone of
 commit a468765 with an empty build folder and an empty HOME gave the
 verdicts and figures above (tile and top `SIGNOFF OPEN`, every figure equal
 to run 007's, the floorplan check and all 9 own checks passing) in 119
