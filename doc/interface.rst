@@ -260,9 +260,17 @@ address    name          type  contents
 0x11       status        R     bit 0 ``busy``, bit 1 ``done``, bit 2
                                ``refused``, bit 3 ``defaults``
 0x12       fits_done     R     snapshot, fits whose word 5 has left the tile
-0x13       fits_flagged  R     snapshot, fits with any flag set
+0x13       fits_flagged  R     snapshot, fits flagged ``singular`` or
+                               ``non_finite`` (word 0 bit 0 or bit 2)
 0x3F       scratch       RW    no effect
 =========  ============  ====  ================================================
+
+This count of ``fits_flagged`` comes with the ECO given in the
+specification under Engineering change orders. Release 1.2 counts every fit
+with any flag set. The ECO leaves out fits flagged only ``saturated`` or
+``clamped``, because software reads the register as the count of fits that
+gave no usable result. Such a fit is still delivered with its flags, and it
+counts in ``fits_done`` alone.
 
 The settings reset to the defaults of the specification on ``ring_rst_n``.
 

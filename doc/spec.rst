@@ -530,11 +530,12 @@ Tile
 
 The tile's outline follows from its cells and from the block's shape, and
 ``scripts/outline.py`` derives it. The tile places and routes 1.86 mm2 of
-cells (scan flops, latches, clock tree and repair included), and 68%
-utilization asks for a core of 2.74 mm2. Of the heights that fit the
-memories' stack, 2,044.98 um (541 rows) makes the block three times as long
-as tall, and the core is then 1,337.76 um wide (2,787 sites). The die is
-1,343.52 x 2,052.54 um (2.76 mm2).
+cells (scan flops, latches, clock tree and repair included) and 0.03 mm2
+of spare cells, and 68% utilization of the 1.89 mm2 asks for a core of
+2.78 mm2. Of the heights that fit the memories' stack, 2,060.10 um (545
+rows) makes the block three times as long as tall, and the core is then
+1,347.36 um wide (2,807 sites). The die is 1,353.12 x 2,067.66 um
+(2.80 mm2).
 
 .. figure:: ../runs/mle_tile_units.png
    :width: 60%
@@ -569,15 +570,15 @@ fan-out to the tiles' north pins. The top's utilization counts its cells and
 SRAMs over the west and east regions, because the corridor and the channels
 carry only wiring and the clock trunk.
 
-The regions take the tile's height below the corridor, 2,052.54 um. They
-hold the sixteen SRAMs (0.79 mm2) and about 0.31 mm2 of the top's cells
-(run 006), 1.11 mm2 in all, so 62% asks for 1.78 mm2, or regions about 869
-um wide together. The east region is 86.4 um wide and the west region
-782.4 um. The die is 3.84 + 782.4 + 4 x 14.88 + 4 x 1,343.52 + 86.4 + 3.84
-= 6,310.08 um wide and 2,101.68 um tall (13.26 mm2), 3.0 times as long as
-tall.
+The regions take the tile's height below the corridor, 2,067.66 um. They
+hold the sixteen SRAMs (0.79 mm2), about 0.31 mm2 of the top's cells
+(run 006) and 0.005 mm2 of spare cells, 1.11 mm2 in all, so 62% asks for
+1.79 mm2, or regions about 866 um wide together. The east region is 86.4 um
+wide and the west region 780.48 um. The die is 3.84 + 780.48 + 4 x 14.88 +
+4 x 1,353.12 + 86.4 + 3.84 = 6,346.56 um wide and 2,116.80 um tall
+(13.43 mm2), 3.0 times as long as tall.
 
-A west region 782 um wide cannot hold two columns of 416.64 um macros side
+A west region 780 um wide cannot hold two columns of 416.64 um macros side
 by side, and one column of eight facing pairs would leave pin channels of
 about 37 um. Each such channel would carry about 138 wires (the inputs and
 read data of two macros) through its east mouth on Metal3 and Metal5 alone,
@@ -666,6 +667,203 @@ least one strap of each supply crosses every macro, over pins that run the
 macro's full width. The static IR-drop limit of 3% per rail
 is split 2% in the tile and 1% in the top, because the drops add.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change of the logic can be
+made in metal alone. The spares stand in clusters of 15 cells (244.94 um2),
+each placed as one row about 65 um long with tie cells of its own.
+
+======================  =====  ==========  ==========================================
+cell                    count  area (um2)  serves
+======================  =====  ==========  ==========================================
+``sg13g2_inv_2``        2      14.52       inversion, either polarity of a function
+``sg13g2_nand2_1``      2      14.52       two-input AND or OR with inverted inputs
+``sg13g2_nor2_1``       2      14.52       two-input OR or AND with inverted inputs
+``sg13g2_a21oi_1``      1      9.07        and-or of three inputs
+``sg13g2_o21ai_1``      1      9.07        or-and of three inputs
+``sg13g2_xor2_1``       1      14.52       compare bit, conditional inversion
+``sg13g2_mux2_1``       1      18.14       2:1 select, enable of a register bit
+``sg13g2_buf_2``        1      9.07        drive for a longer wire
+``sg13g2_sdfrbpq_1``    2      127.01      register bits (scan flop with reset)
+``sg13g2_tielo``        1      7.26        the cluster's tie-low net
+``sg13g2_tiehi``        1      7.26        the cluster's tie-high net
+cluster                 15     244.94
+======================  =====  ==========  ==========================================
+
+One cluster can build a two-input function in either polarity, an and-or or
+or-and of three inputs, a 2:1 multiplexer, an exclusive-or compare bit, one
+or two register bits with enable (multiplexer and flop), or a buffer for a
+longer wire. A change that needs more cells of a kind than one cluster holds
+takes the rest from the next cluster, at most one grid pitch away.
+
+Every input of a spare gate is tied to the cluster's own tie cells, the
+inputs of the NAND and O21AI gates high and all others low, so that no spare
+output toggles. A change re-ties a pin in metal to the cluster's tie-low or
+tie-high net and needs no new cell. A cluster is named ``spare_rRR_cCC`` by
+its grid row and column in the tile, ``spare_west_rRR_cCC`` and
+``spare_east_rRR_c00`` in the top, and ``spare_unit_UNIT`` where it was
+added for a unit's region. Its tie nets carry its name with ``_low`` and
+``_high`` appended (``spare_r03_c05_low``), and these nets and the tie cells
+are dont_touch. The flow writes every cluster with its origin to
+``spares.txt`` among the level's results.
+
+The clock pins of the two spare flops are connected to the compute clock
+(port ``clk``) before the clock tree is built. The tree builder therefore
+balances them as ordinary sinks, and a change that uses a flop touches no
+clock net. ``RESET_B`` is tied high and ``D``, ``SCD`` and ``SCE`` low, and
+the flops stay outside the scan chains. A change that uses a spare flop
+re-ties ``RESET_B`` to the level's synchronized compute reset and links the
+flop into the nearest chain by moving one ``SCD`` connection, with ``SCE``
+re-tied to ``scan_en``, all in metal.
+
+The spares take about 1.5% of each level's cell area. A late change of this
+block's kind (a counter's condition, a flag, a field's reset value, a
+compare) takes one to ten gates and at most a few flops. A tile therefore
+needs a cluster within short reach of every unit rather than many spare
+cells in one place. At 1.5% every point of the tile's core lies within
+about 112 um of a cluster's middle (158 um along the routing directions),
+which Metal2 and Metal3 cover without a repeater. A share of 2% would add
+about 9,000 um2 to a tile that is already over its cell-area goal, and 1%
+would leave a pitch of about 190 um.
+
+=====  ========  =====  ==========  =======================================
+level  clusters  cells  area (um2)  share of the cell area (run 007)
+=====  ========  =====  ==========  =======================================
+tile   112       1,680  27,434      1.47% of 1,860,800 um2
+top    22        330    5,389       1.67% of 322,590 um2
+=====  ========  =====  ==========  =======================================
+
+In the tile the clusters stand on a grid of 8 columns by 14 rows over the
+whole core, at a pitch of 168.4 by 147.2 um. ``flow/tile/spares.tcl``
+places them after global placement and the scan stitch. It finds the region
+of each unit by query, from the 5th to the 95th percentile of its cells'
+places in each axis, and adds a cluster at the middle of any region that no
+grid point falls in. In the first placement of the base every region holds
+grid points, as below, so the tile has the grid's 112 clusters. The regions
+overlap, and a cluster can count in more than one.
+
+=================================  ========
+unit region                        clusters
+=================================  ========
+start estimate                     4
+edge-function unit                 6
+pixel engines and sums             48
+pixel store and edge tables        14
+solver                             48
+settings                           6
+bus registers and pass control     8
+=================================  ========
+
+The tile's clusters are drawn in its placement picture under Floorplan
+(``runs/mle_tile_units.png``). In the top ``flow/top/spares.tcl`` places a
+grid of 5 columns by 10 rows over the west region, without the points whose
+cluster would come within 10 um of a memory, and a column of 4 clusters in
+the east region. The memories' stack leaves 18 points of the grid in the
+west region: a row of 5 below the stack, a row of 5 above it and 8 in the
+strip east of the memories, which holds the read registers, the ingress and
+the dispatcher.
+
+The clusters are placed in the hook after global placement, behind the scan
+stitch, and ahead of repair and detailed placement, which legalizes them with
+the other cells. Placement, timing and hold repair never use or resize the
+spare gates and tie cells, because they are dont_touch. The spare flops are
+not, because the tree builder stops at a fixed sink. With constant data and
+no load they lie on no path that a repair would work on.
+
+==========================  ================================================
+check                       what it sees of the spares
+==========================  ================================================
+netlist structure           spare outputs without loads, and no undriven net
+scan chains                 the chains as before, without the spare flops,
+                            and the scan shift simulation covers them as
+                            before
+clock-domain crossings      flops of ``clk`` with constant data
+equivalence                 the RTL's registers only, and the spare flops
+                            are not among them
+power                       the spares' leakage and the clock pins of the
+                            spare flops (224 in a tile, about 2% of its
+                            flops)
+==========================  ================================================
+
+Engineering change orders
+-------------------------
+
+A change of function after the freeze is made as an engineering change
+order (ECO) on the frozen layouts. Both levels are built with their spare
+cells from the frozen RTL and scripts. The final routed database of each
+level, after the flow's timing-repair stage on the routed layout (the
+stage that the flow names ``eco``), is the ECO's base, and ``make``
+rebuilds it.
+
+``eco/`` holds the change as unified diffs of the RTL, of the model where it
+holds the rule, and of the testbenches, with any new vectors. ``make``
+applies them to a copy under ``build/eco/src``, whose design files the
+ECO's sign-off configurations name. The repository's ``rtl/``, ``tb/``,
+``tests/`` and ``model/`` never change for an ECO.
+
+The patched RTL is synthesized with the same script, and that netlist is the
+ECO's reference for equivalence. A script on the base's final routed tile
+database derives the change in the base's own cells. It finds the fan-in
+cones of the changed registers, which keep their names, and applies the
+change there. Spare gates are taken from the nearest cluster when a change
+needs new logic. A gate that a change leaves without a load gets its inputs
+tied off, because a metal-only change removes no cell.
+
+The change of ``fits_flagged`` (register 0x13 in ``interface.rst``) is of
+this kind. The counter's increment reads a four-input NOR of the four flag
+registers (``u_formatter.flags[3:0]``), and the new function is the same gate
+with ``flags[1]`` and ``flags[3]`` held at 0. Each pin in the counter's cone
+that reads ``flags[1]`` or ``flags[3]``, on a cell whose fan-out lies
+entirely in that cone, is re-tied to the nearest cluster's tie-low net. No
+gate is added or removed.
+
+The re-tied pins and the changed nets are routed on Metal2 and Metal3 and
+land on the cells' Metal1 pins through Via1. An ECO may change five masks
+(Metal1, Via1, Metal2, Via2 and Metal3). Metal4, Via3, every layer above
+them and every base layer are held. Metal1 is among the five because the
+router may patch a pin in Metal1, and the run record gives the masks that
+actually changed. Only the nets whose pins change lose their wiring and are
+routed again, and every other wire stays as in the base. Sign-off's frozen
+check counts the rerouted nets.
+
+``signoff/mle_tile_eco.toml`` and ``signoff/mle_top_eco.toml`` include the
+same locked limits as the base. Each names the patched copy's design, the
+resynthesized netlist as ``files.synth`` and the ECO's layout. Each
+``[frozen]`` table starts from the final DEF of the base at its level and
+keeps the following. The tile's table gives the five masks as its
+``layers``.
+
+=====  ========================================================================
+level  kept
+=====  ========================================================================
+tile   base_layers, placement, clock_tree, pins, pin_order, outline
+top    netlist, placement, base_layers, clock_tree, pins, pin_order, outline
+=====  ========================================================================
+
+The tile's ECO has the following goals of its own. The limit on rerouted
+nets is twice the estimate of three nets (``flags[1]``, ``flags[3]`` and the
+cluster's tie-low net).
+
+================  =======
+figure            at most
+================  =======
+cells_added       0
+cells_moved       0
+nets_rerouted     6
+================  =======
+
+The top takes the changed tile. The tile's outline and pins do not change,
+so its LEF stays as it is, and its GDS and timing views are written again
+from the ECO's database. The top's own layout does not change, as its
+``[frozen]`` table shows, and the top's GDS is merged again with the changed
+tile's.
+
+The ECO must meet every target of the base under the same limits. Its run
+record gives the nets rerouted, the spare and tie cells used, the masks
+changed, and the setup and hold slack at the slow and fast corners and the
+static drop, each before and after.
+
 RTL freeze
 ----------
 
@@ -675,6 +873,6 @@ The recovered RTL passed the locked testbench, the unit testbenches and
 sign-off's coverage, and its mutation check caught 25 of 30 with the five
 survivors that ``signoff/pending`` gives, before its layouts were built. Every later
 RTL change needs a reason from a report, a review or a failing test, named
-in its commit. The die of the tile is 1,343.52 x 2,052.54 um with a core of
-1,337.76 x 2,044.98 um, and the die of the top is 6,310.08 x 2,101.68 um
-with a core of 6,302.40 x 2,094.12 um, as derived under Floorplan.
+in its commit. The die of the tile is 1,353.12 x 2,067.66 um with a core of
+1,347.36 x 2,060.10 um, and the die of the top is 6,346.56 x 2,116.80 um
+with a core of 6,338.88 x 2,109.24 um, as derived under Floorplan.
