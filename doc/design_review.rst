@@ -6,9 +6,11 @@ second set of cases was worked through it later. Each row gives the case that
 failed on the plan, its severity, the fix now in the specification and the
 test or run that covers it. Rows R1 to R11 come from the first review, S1
 to S4 from the second, F1 to F12 from the review of the outlines for 68%
-and 62% (tile 1,486.08 um wide, the top's memories turned into columns), and
+and 62% (tile 1,486.08 um wide, the top's memories turned into columns),
 A1 to A11 from the review of the tile's area and power plan
-(``recovery.rst``) before its RTL changes.
+(``recovery.rst``) before its RTL changes, E1 to E6 from the review of the
+spare-cell and ECO plan, worked against the first build of the base with
+spares, and E7 from the ECO's first route on the rebuilt base.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +320,66 @@ A1 to A11 from the review of the tile's area and power plan
      - low
      - None in the design. Survivors get better tests or unit proofs.
      - sign-off ``mutants``
+   * - E1
+     - The tree builder's placement pass moved 1,679 of the tile's 1,680
+       spare cells, by a median 96 um, so a cluster such as
+       ``spare_r11_c07`` ended with its flops 240 um apart and points of
+       the core 267 um from the nearest tie-low, against the planned
+       158 um. Being dont_touch does not stop a cell from moving.
+     - high
+     - The hook after detailed placement fixes every spare cell where it
+       was legalized (``flow/common/spares_fixed.tcl``).
+     - run 008: spare cells a median 16.5 um and at most 58 um from their
+       cluster's origin in the final layout, within the 65 um row
+   * - E2
+     - The floorplan check counts every cell with a scan input as a chain
+       flop, so the 224 spare flops of a tile fail it as flops on no
+       chain.
+     - high
+     - ``scripts/check_floorplan.py`` leaves the spare flops out of the
+       chains and fails one whose scan enable is not on its cluster's
+       tie-low net.
+     - ``make check-floorplan``
+   * - E3
+     - Sign-off takes a configuration's name from its file, so
+       ``mle_tile_eco`` would find no pending row of the base and fail on
+       the mutants row that the base lists.
+     - medium
+     - Both ECO configurations set the base's names, ``mle_tile`` and
+       ``mle_top``.
+     - the ECO's whole runs
+   * - E4
+     - Every spare flop hangs on ``clk``, but the tile's register file
+       runs on ``ring_clk``. A new status bit would need a ring flop,
+       and a metal change cannot move a flop to another clock tree.
+     - medium
+     - The clusters in the settings' region (6 in the tile) clock their
+       flops from ``ring_clk``. The top's spare flops stay on ``clk``,
+       and the specification says so.
+     - run 008, placement log
+   * - E5
+     - The ECO's configuration left out the base's area and power goals
+       and three of its four snapshot runs, so it judged less than the
+       base.
+     - low
+     - The tile's ECO configuration carries the goals and runs the
+       patched snapshot bench with the base's plusargs and seed 9.
+     - the ECO's whole run
+   * - E6
+     - The plan gave Metal1 a wrong reason, said that every net that
+       loses a pin is routed again, and had a spare flop linked into a
+       chain by one ``SCD`` move, where it takes two and a new chain list.
+     - low
+     - The specification's text corrected. No change so far uses a flop.
+     - specification, Spare cells and Engineering change orders
+   * - E7
+     - In the rebuilt base the pin that the change frees
+       (``remap32422/A``) lies under the Metal2 wire of ``flags[1]``,
+       which runs on to other pins, so the trimmed net shuts it in and the
+       router finds no access point (DRT-0073).
+     - medium
+     - A net whose Metal2 wire runs over a freed pin is routed again on
+       Metal2 and Metal3 with every other net held. It loses its one
+       Metal4 wire and two Via3, so Metal4 and Via3 join the masks that
+       change, and the power grid's masks stay held.
+     - sign-off ``frozen`` on the ECO's layout

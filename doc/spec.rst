@@ -713,9 +713,15 @@ The clock pins of the two spare flops are connected to the compute clock
 balances them as ordinary sinks, and a change that uses a flop touches no
 clock net. ``RESET_B`` is tied high and ``D``, ``SCD`` and ``SCE`` low, and
 the flops stay outside the scan chains. A change that uses a spare flop
-re-ties ``RESET_B`` to the level's synchronized compute reset and links the
-flop into the nearest chain by moving one ``SCD`` connection, with ``SCE``
-re-tied to ``scan_en``, all in metal.
+re-ties ``RESET_B`` to the level's synchronized reset and links the flop
+into the nearest chain in metal. Its ``SCD`` moves from the tie-low net to
+the previous flop's ``Q``, the next flop's ``SCD`` moves to the spare's
+``Q``, and ``SCE`` is re-tied to ``scan_en``. The chain list must then be
+written again for the scan shift simulation. The clusters whose origin lies
+in the settings' region clock their flops from ``ring_clk`` instead, because
+the tile's register file runs on the ring clock and a metal change cannot
+move a flop to another clock tree. In the top every spare flop is on
+``clk``.
 
 The spares take about 1.5% of each level's cell area. A late change of this
 block's kind (a counter's condition, a flag, a field's reset value, a
@@ -766,7 +772,10 @@ the dispatcher.
 
 The clusters are placed in the hook after global placement, behind the scan
 stitch, and ahead of repair and detailed placement, which legalizes them with
-the other cells. Placement, timing and hold repair never use or resize the
+the other cells. The hook after detailed placement then fixes every spare
+cell where it stands (``flow/common/spares_fixed.tcl``), because the tree
+builder's own placement pass and the later repairs would otherwise spread a
+cluster over the core. Placement, timing and hold repair never use or resize the
 spare gates and tie cells, because they are dont_touch. The spare flops are
 not, because the tree builder stops at a fixed sink. With constant data and
 no load they lie on no path that a repair would work on.
@@ -818,21 +827,29 @@ that reads ``flags[1]`` or ``flags[3]``, on a cell whose fan-out lies
 entirely in that cone, is re-tied to the nearest cluster's tie-low net. No
 gate is added or removed.
 
-The re-tied pins and the changed nets are routed on Metal2 and Metal3 and
-land on the cells' Metal1 pins through Via1. An ECO may change five masks
-(Metal1, Via1, Metal2, Via2 and Metal3). Metal4, Via3, every layer above
-them and every base layer are held. Metal1 is among the five because the
-router may patch a pin in Metal1, and the run record gives the masks that
-actually changed. Only the nets whose pins change lose their wiring and are
-routed again, and every other wire stays as in the base. Sign-off's frozen
-check counts the rerouted nets.
+The nets that lose a pin keep their wires, and only the branch that served
+the freed pin is cut back to the junction where it meets the rest of the
+net (``eco/trim_wires.py``). Where the freed pin was reached from the middle
+of a Metal2 wire that runs on to other pins, the wire shuts the pin in, and
+that net is routed again. The tie-low net is routed again from its tie cell.
+While these nets are routed every other net is held as fixed shapes, and the
+router keeps to Metal2 and Metal3, so that no other wire moves.
+
+The masks that an ECO may change are Metal1 to Metal4 with Via1 to Via3.
+Metal1 changes through the pads of the vias that land on the re-tied pins
+and leave the freed ones, Via1 to Metal3 carry the new and trimmed wires,
+and Via3 and Metal4 change where a net routed again had wire on Metal4,
+which it loses. The power grid's masks (Via4 to TopMetal2) and every base
+layer are held. The tile's ``[frozen]`` table lists the held masks as its
+``layers``, and the run record gives the masks that actually changed.
 
 ``signoff/mle_tile_eco.toml`` and ``signoff/mle_top_eco.toml`` include the
 same locked limits as the base. Each names the patched copy's design, the
 resynthesized netlist as ``files.synth`` and the ECO's layout. Each
 ``[frozen]`` table starts from the final DEF of the base at its level and
-keeps the following. The tile's table gives the five masks as its
-``layers``.
+keeps the following. The top's table holds every mask. Both configurations
+keep the base's names (``mle_tile`` and ``mle_top``), so that the base's
+pending rows and recorded figures stand for them too.
 
 =====  ========================================================================
 level  kept
@@ -859,7 +876,9 @@ from the ECO's database. The top's own layout does not change, as its
 ``[frozen]`` table shows, and the top's GDS is merged again with the changed
 tile's.
 
-The ECO must meet every target of the base under the same limits. Its run
+The tile's ECO also carries the base's area and power goals and its
+snapshot runs, with the patched snapshot bench. The ECO must meet every
+target of the base under the same limits. Its run
 record gives the nets rerouted, the spare and tie cells used, the masks
 changed, and the setup and hold slack at the slow and fast corners and the
 static drop, each before and after.
