@@ -59,3 +59,31 @@ set_max_delay -ignore_clock_latency 6.45 -from [get_clocks ring_clk] -to [get_cl
 set_max_delay -ignore_clock_latency 6.45 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# latch words on the compute clock
+# A word opens at the edge at which its write register takes the data, so it borrows the register's
+# clock-to-output and the wire to it. A word that borrowed up to its bound would still leave its worst
+# reader positive slack.
+# pixel store and pass headers, from the window bus
+set_max_time_borrow 1.5 [get_cells {u_pixel_path.g_pixel_word*.u_latch.* u_pass.g_header*.u_latch.*}]
+# edge tables, from the edge-function unit's write registers
+set_max_time_borrow 1.5 [get_cells u_pixel_path.g_table_kind*.u_latch.*]
+# L, r and the pivot thresholds, read by stage B's multiplier in the next cycle
+set_max_time_borrow 1.4 [get_cells {u_solver.u_stage_a.g_l_word*.u_latch.* u_solver.u_stage_a.g_r_word*.u_latch.* u_solver.u_stage_a.g_threshold_word*.u_latch.*}]
+# z, the variances and V take the adder's write register through the select of the multiplier's, and
+# borrow the most.
+set_max_time_borrow 1.8 [get_cells {u_solver.u_stage_b.g_z_word*.u_latch.* u_solver.u_stage_b.g_var_word*.u_latch.* u_solver.u_stage_b.g_v_word*.u_latch.*}]
+# parameters, from the clamp's write register
+set_max_time_borrow 1.5 [get_cells u_solver.u_stage_b.g_slot*.u_latch.*]
+
+# setting latches on the ring clock
+# The setting words borrow the ring write register's clock-to-output and the 1.2 ns ring uncertainty.
+# Their bound keeps the held words within theirs.
+set_max_time_borrow 2.2 [get_cells u_settings.g_shadow_word*.u_latch.*]
+# The timer opens the held words in the phase of a setting write, which a command write never meets, so
+# they borrow behind the setting words. That borrow counts against the crossing's 6.45 ns, and the bound
+# stays inside it.
+set_max_time_borrow 2.6 [get_cells u_settings.g_hold_word*.u_latch.*]
+# The applied words take the held words, which stand still from the load until the request has fallen,
+# and the crossing's max_delay ends at them. They never borrow.
+set_max_time_borrow 0.0 [get_cells u_settings.g_applied_word*.u_latch.*]

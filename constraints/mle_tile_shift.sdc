@@ -50,3 +50,23 @@ set_max_delay -ignore_clock_latency 40.0 -from [get_clocks ring_clk] -to [get_cl
 set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# latch words
+# The gates are open in every shift cycle, so the latches are timed here too. Their borrow does not depend
+# on the period, and each group keeps the bound of the functional mode.
+# pixel store and pass headers
+set_max_time_borrow 1.5 [get_cells {u_pixel_path.g_pixel_word*.u_latch.* u_pass.g_header*.u_latch.*}]
+# edge table words
+set_max_time_borrow 1.5 [get_cells u_pixel_path.g_table_kind*.u_latch.*]
+# L, r and the pivot thresholds
+set_max_time_borrow 1.4 [get_cells {u_solver.u_stage_a.g_l_word*.u_latch.* u_solver.u_stage_a.g_r_word*.u_latch.* u_solver.u_stage_a.g_threshold_word*.u_latch.*}]
+# z, the variances and V
+set_max_time_borrow 1.8 [get_cells {u_solver.u_stage_b.g_z_word*.u_latch.* u_solver.u_stage_b.g_var_word*.u_latch.* u_solver.u_stage_b.g_v_word*.u_latch.*}]
+# solver parameter words
+set_max_time_borrow 1.5 [get_cells u_solver.u_stage_b.g_slot*.u_latch.*]
+# ring setting words
+set_max_time_borrow 2.2 [get_cells u_settings.g_shadow_word*.u_latch.*]
+# held setting words
+set_max_time_borrow 2.6 [get_cells u_settings.g_hold_word*.u_latch.*]
+# applied words, behind the crossing's max_delay
+set_max_time_borrow 0.0 [get_cells u_settings.g_applied_word*.u_latch.*]

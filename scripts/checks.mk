@@ -84,3 +84,20 @@ check-scan:
 check-fit-latency:
 	BENCH_ONLY=verilator bash tests/run_bench.sh
 	$(PYTHON) scripts/fit_latency.py $(FIT_LATENCY_LOG)
+
+# latch borrowing on the base tile's final layout, in both modes of its constraints
+LATCH_TILE ?= $(call eco_results,tile)
+LATCH_BORROW_SPEF ?= $(LATCH_TILE)/6_0_eco_after_slow.spef
+
+.PHONY: latch-borrow
+latch-borrow:
+	mkdir -p build
+	status=0; \
+	for mode in func shift; do \
+	  echo "== $$mode"; \
+	  SIGNOFF_MODE=$$mode LATCH_LIBS="$(SLOW_LIB)" LATCH_DB=$(LATCH_TILE)/$(CHECK_STAGE).odb \
+	    LATCH_SPEF=$(LATCH_BORROW_SPEF) LATCH_SDC=constraints/mle_tile_$$mode.sdc \
+	    $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/latch_borrow.tcl || status=1; \
+	done > build/latch_borrow.txt 2>&1; \
+	grep -E '^(==|group|[a-z_]+ +[0-9]+ |flop|FAIL)|ERROR|^Error' build/latch_borrow.txt; \
+	exit $$status
