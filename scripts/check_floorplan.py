@@ -208,6 +208,9 @@ def check_chains(design, masters, chains_path, level, failures):
 
     flops = {name for name, component in design["components"].items()
              if "SCD" in masters.get(component["master"], {}).get("pins", {})}
+    # spare flops stand outside the chains, their scan enable tied low by their cluster
+    spares = {name for name in flops if name.startswith("spare_")}
+    flops -= spares
     plain = [unescape(name) for name, component in design["components"].items()
              if re.match(r"sg13g2_dfrbpq?_\d", component["master"])]
     failures.check(not plain, "%d flops are not scan flops, such as %s" % (len(plain), plain[:1]))
@@ -252,6 +255,10 @@ def check_chains(design, masters, chains_path, level, failures):
         local = [element for element in listed.get(chain, []) if "/" not in element]
         failures.check(order == local, "chain %s differs from its list" % chain)
     failures.check(stitched == flops, "%d scan flops are on no chain" % len(flops - stitched))
+    untied = [unescape(name) for name in sorted(spares)
+              if pin_net.get((name, "SCE")) != name.rsplit("_flop_", 1)[0] + "_low"]
+    failures.check(not untied, "%d spare flops have their scan enable on no tie-low of their cluster, such as %s"
+                   % (len(untied), untied[:1]))
     clock_lengths = lengths[:16]
     failures.check(max(clock_lengths) - min(clock_lengths) <= 2,
                    "clock chains run from %d to %d flops" % (min(clock_lengths), max(clock_lengths)))

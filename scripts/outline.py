@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Outlines of the tile and the top from the cells they hold.
 
-The tile's core holds its placed cells at the tile's utilization. The top's
-west and east regions hold its cells and memories at the top's utilization,
-with the east region at its fixed width. The tile's height is the one that
+The tile's core holds its placed cells and spare cells at the tile's
+utilization. The top's west and east regions hold its cells, spare cells and
+memories at the top's utilization, with the east region at its fixed width. The tile's height is the one that
 makes the block about three times as long as tall, in whole rows.
 """
 
@@ -53,11 +53,15 @@ def main():
     parser.add_argument("--tile-cells", type=float, required=True, help="placed cell area of a tile, um2")
     parser.add_argument("--top-content", type=float, required=True,
                         help="cells and memories of the top's west and east regions, um2")
+    parser.add_argument("--tile-spares", type=float, default=0.0, help="spare cells of a tile, um2")
+    parser.add_argument("--top-spares", type=float, default=0.0, help="spare cells of the top, um2")
     options = parser.parse_args()
+    tile_cells = options.tile_cells + options.tile_spares
+    top_content = options.top_content + options.top_spares
 
     best = None
     for rows in range(int(STACK / ROW), 800):
-        candidate = outline(options.tile_cells, options.top_content, rows)
+        candidate = outline(tile_cells, top_content, rows)
         if best is None or abs(candidate["aspect"] - ASPECT) < abs(best["aspect"] - ASPECT):
             best = candidate
     tile_w, tile_h = best["tile_die"]

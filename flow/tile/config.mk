@@ -11,8 +11,8 @@ export CORNERS = slow fast
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 
 # floorplan
-export DIE_AREA = 0 0 1343.52 2052.54
-export CORE_AREA = 2.88 3.78 1340.64 2048.76
+export DIE_AREA = 0 0 1353.12 2067.66
+export CORE_AREA = 2.88 3.78 1350.24 2063.88
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/scan_enable.tcl
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
@@ -30,7 +30,11 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # place
 export PLACE_DENSITY = 0.74
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
+# spare clusters of 245 um2 on a grid of 167 x 147 um, 1.5% of the cell area
+export SPARE_COLUMNS = 8
+export SPARE_ROWS = 14
 export POST_RESIZE_TCL = $(COMMON_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spares_fixed.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

@@ -26,3 +26,4 @@ scan_buffer_ports
 
 source $::env(COMMON_DIR)/regions.tcl
 region_release
+source $::env(LEVEL_DIR)/spares.tcl

@@ -19,8 +19,8 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(TILE_VIEWS_DIR)/mle_tile.g
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 
 # floorplan
-export DIE_AREA = 0 0 6310.08 2101.68
-export CORE_AREA = 3.84 3.78 6306.24 2097.90
+export DIE_AREA = 0 0 6346.56 2116.80
+export CORE_AREA = 3.84 3.78 6342.72 2113.02
 export TILE_CHANNEL = 14.88
 export EAST_REGION = 90.24
 export CORRIDOR = 41.58
@@ -52,7 +52,13 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/corridor.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
+# spare clusters of 245 um2, 1.7% of the top's own cell area, on a grid of
+# 156 x 207 um clear of the memories
+export SPARE_WEST_COLUMNS = 5
+export SPARE_WEST_ROWS = 10
+export SPARE_EAST_ROWS = 4
 export POST_RESIZE_TCL = $(COMMON_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spares_fixed.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

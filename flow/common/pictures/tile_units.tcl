@@ -10,6 +10,8 @@ set units {
   bus      7 blue    {^(u_pass\.|wb_|rb_)}       "bus registers and pass logic"
 }
 set entries [concat $units {rest - gray - "pixel store, tables and other logic"}]
+set spare_pattern {^spare_}
+set spare_clusters {}
 
 # Synthesis keeps the hierarchy only in register and tie cell names, so the
 # unnamed logic takes the unit of its nearest named neighbours, pass by pass.
@@ -18,6 +20,12 @@ set unnamed {^(_[0-9]+_|[a-z_]+[0-9]+)$}
 set open {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  if {[regexp $spare_pattern [$inst getName]]} {
+    if {[string match *_tie_low [$inst getName]]} {
+      lappend spare_clusters $inst
+    }
     continue
   }
   set id [$inst getId]
@@ -123,6 +131,12 @@ set draw {
     }
   }
 
+  # spare clusters as white marks at their tie-low cells
+  foreach inst $spare_clusters {
+    set box [$inst getBBox]
+    text_at [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] 14 white "\u25a0" "center"
+  }
+
   # legend and scale bar below the die
   set_window [expr {$die_x0 - 20}] [expr {$die_y0 - 300}] [expr {$die_x1 + 20}] [expr {$die_y1 + 20}]
   set size 24
@@ -133,8 +147,9 @@ set draw {
     legend_entry [expr {$index < 4 ? $die_x0 : $column}] [expr {$die_y0 - ($index % 4 + 1) * $row}] $size $color $text
     incr index
   }
-  scale_bar $column [expr {$die_y0 - 4 * $row}] 500 $size
-  text_at $die_x0 [expr {$die_y0 - 5.2 * $row}] 18 light_gray \
+  legend_entry $die_x0 [expr {$die_y0 - 5 * $row}] $size white "spare cell clusters ([llength $spare_clusters])"
+  scale_bar $column [expr {$die_y0 - 5 * $row}] 500 $size
+  text_at $die_x0 [expr {$die_y0 - 6.2 * $row}] 18 light_gray \
     "mle_tile placement ([file tail [file dirname $::env(IMAGE_DEF)]]/[file tail $::env(IMAGE_DEF)]), make picture-tile-units"
   save_window
 }
