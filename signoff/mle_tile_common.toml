@@ -1,13 +1,3 @@
-design = "designs/mle_tile.json"
-
-[vars]
-results = "build/flow/results/ihp-sg13g2/mle_tile/eco"
-
-[files]
-synth = "build/synth/mle_tile/mle_tile.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/mle_tile_func.sdc"]

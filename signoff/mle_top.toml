@@ -1,5 +1,16 @@
 include = ["signoff/mle_top.limits.toml", "signoff/mle_top_common.toml"]
 
+design = "designs/mle_top.json"
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/mle_top/eco"
+tile = "build/flow/mle_tile"
+
+[files]
+synth = "build/synth/mle_top/mle_top.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
 # the kit's extra rules run on one core, so they run alone on the final GDS
 # by mle_top_extra_rules.toml; every run here checks the main rules, as a
 # release does

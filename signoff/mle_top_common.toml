@@ -1,14 +1,3 @@
-design = "designs/mle_top.json"
-
-[vars]
-results = "build/flow/results/ihp-sg13g2/mle_top/eco"
-tile = "build/flow/mle_tile"
-
-[files]
-synth = "build/synth/mle_top/mle_top.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/mle_top_func.sdc"]
