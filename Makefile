@@ -24,6 +24,8 @@ include scripts/checks.mk
 include flow/views.mk
 include flow/pictures.mk
 include tests/formal/formal.mk
+include eco/eco.mk
+include eco/layout.mk
 
 .PHONY: synth lint bench snapshot model equiv equiv-tile equiv-top signoff ci
 
@@ -45,7 +47,7 @@ bench:
 # the tile's snapshot bench, then the same bench expecting the snapshot at the
 # request's fall, which must fail
 snapshot:
-	bash tests/snapshot/run.sh +seed=1
+	bash tests/snapshot/run.sh +seed=1 "+seed=2 +windows=24" "+seed=3 +windows=24" "+seed=5 +windows=24"
 
 # reference model: its own checks, and the committed vectors against a fresh run
 model:
@@ -72,14 +74,17 @@ equiv-tile: $(TILE_NETLIST)
 equiv-top: $(TOP_NETLIST)
 	$(call equiv_level,top,$(TOP_RTL))
 
-# sign-off of both levels from a clean checkout, on the layouts after the ECO
-# stage, the tile first since the top takes its views
+# sign-off of both levels from a clean checkout: the base layouts, then the
+# change's ECO on them, which ships, the tile first since the top takes its
+# views. The own checks read the ECO's runs.
 SIGNOFF_LAYOUTS = $(foreach level,tile top,$(call eco_results,$(level))/6_final.gds $(call eco_results,$(level))/6_final.def)
 
-signoff: $(SIGNOFF_LAYOUTS) $(TILE_VIEWS)/mle_tile.gds
+signoff: $(SIGNOFF_LAYOUTS) $(TILE_VIEWS)/mle_tile.gds change $(ECO_TILE_NETLIST)
 	status=0; \
-	signoff run signoff/mle_tile.toml --out build/signoff/mle_tile || status=1; \
-	signoff run signoff/mle_top.toml --out build/signoff/mle_top || status=1; \
+	signoff run signoff/mle_tile.toml --out build/signoff/base_tile || status=1; \
+	signoff run signoff/mle_top.toml --out build/signoff/base_top || status=1; \
+	signoff run signoff/mle_tile_eco.toml --out build/signoff/mle_tile || status=1; \
+	signoff run signoff/mle_top_eco.toml --out build/signoff/mle_top || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -5,10 +5,10 @@
 PYTHON ?= python3
 CHECK_BUILD ?= build/checks
 
-# layouts
-CHECK_TILE ?= $(call eco_results,tile)
-CHECK_TOP ?= $(call eco_results,top)
-CHECK_TILE_LEF ?= $(TILE_VIEWS)/mle_tile.lef
+# the layouts that ship, after the change's ECO
+CHECK_TILE ?= $(call change_results,tile)
+CHECK_TOP ?= $(call change_results,top)
+CHECK_TILE_LEF ?= $(CHANGE_TILE_VIEWS)/mle_tile.lef
 CHECK_STAGE ?= 6_final
 
 # netlists and parasitics from the sign-off runs of both levels
