@@ -20,12 +20,12 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
+include eco/layout.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/pictures.mk
 include tests/formal/formal.mk
-include eco/eco.mk
-include eco/layout.mk
 
 .PHONY: synth lint bench snapshot model equiv equiv-tile equiv-top signoff ci
 

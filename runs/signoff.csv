@@ -2,19 +2,19 @@ name,figure,value
 mle_tile,bench_cycles_per_fit,275
 mle_tile,bench_fit_latency_cycles,3282
 mle_tile,bench_fit_latency_spread_cycles,0
-mle_tile,cell_area_um2,1.86078e+06
-mle_tile,core_area_um2,2.73569e+06
-mle_tile,die_area_um2,2.75763e+06
+mle_tile,cell_area_um2,1.88983e+06
+mle_tile,core_area_um2,2.7757e+06
+mle_tile,die_area_um2,2.79779e+06
 mle_tile,excepted_endpoints,5906
-mle_tile,exceptions,15
-mle_tile,hold_slack_ns,0.090945
+mle_tile,exceptions,31
+mle_tile,hold_slack_ns,0.104706
 mle_tile,max_delays_ns,46.45
 mle_tile,period_ns,6.45
-mle_tile,power_mw,121.918
+mle_tile,power_mw,126.675
 mle_tile,setup_slack_ns,0
-mle_tile,synth_cells,115094
+mle_tile,synth_cells,115301
 mle_tile,timed_endpoints,57628
-mle_tile,wire_length_um,5.75571e+06
+mle_tile,wire_length_um,5.83476e+06
 mle_top,bench_cycles_per_fit,275
 mle_top,bench_fit_latency_cycles,3282
 mle_top,bench_fit_latency_spread_cycles,0
