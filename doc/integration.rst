@@ -5,15 +5,21 @@ Trachyte-MLE is delivered to the chip as one hard macro, ``mle_top``, in IHP
 SG13G2. The four fitting tiles (``mle_tile``) and the sixteen SRAMs are
 inside it and need no handling at the chip level, though the views of both
 levels are delivered. The block's ports, registers and protocols are
-specified in ``interface.rst``. Release 1.2 is not signed off, because the
+specified in ``interface.rst``. Release 1.3 is not signed off, because the
 tile's mutation score and cell area stay open (see the README).
 
 Figures taken from a layout name the run that made it. The present figures
-come from the layouts of run 007 (``runs/007_release_1_2.rst``), the
-layouts of release 1.2, which the flow of commit 71aafaf built at both
-levels from the RTL frozen at commit f0282ab. The pin and supply tables are
-generated from the block's abstract by ``make pin-table`` and are refreshed
-with the layout.
+come from run 008 (``runs/008_release_1_3.rst``). Its base was built at both
+levels with spare cells by the flow of commit 0723156 from the RTL frozen at
+commit f0282ab, and the change of ``fits_flagged`` was then made on the base
+as the metal-only ECO of commit a9d2be4. Release 1.3 ships the ECO's
+layouts. The top's sign-off figures of run 008 (static drop, block power and
+the top's own timing) are not yet available. Where a table gives top
+figures of run 007 (``runs/007_release_1_2.rst``) they are labelled so, and
+they were measured before the top's own layout was rebuilt in run 008 with
+the spares and a wider outline. The pin and supply tables are generated
+from the block's abstract by ``make pin-table`` and are refreshed with the
+layout.
 
 Placement
 ---------
@@ -27,7 +33,7 @@ formatter. The block is characterized as built, without rotation or mirror.
 =======================  ===================================================
 item                     value
 =======================  ===================================================
-outline                  6,310.08 x 2,101.68 um (run 007)
+outline                  6,346.56 x 2,116.80 um (run 008)
 core                     3.84 um inside the west and east edges, 3.78 um
                          inside the south and north edges
 signal pins              261, on Metal3, 0.2 um wide and 1 um deep at the
@@ -57,28 +63,85 @@ in ``pins.rst``.
 =============  ======  ====  ====  ======  ========  ===========  ======
 group          dir     bits  edge  layer   bit 0 at  last bit at  pitch
 =============  ======  ====  ====  ======  ========  ===========  ======
-clk            input   1     west  Metal3  2,061.36
-ring_clk       input   1     west  Metal3  2,066.40
-ring_in        input   44    west  Metal3  1,894.20  2,002.56     2.52
-ring_rst_n     input   1     west  Metal3  2,076.48
-rst_n          input   1     west  Metal3  2,071.44
-scan_en        input   1     west  Metal3  2,081.52
-scan_in        input   16    west  Metal3  2,007.60  2,045.40     2.52
-scan_ring_in   input   1     west  Metal3  2,005.08
-test_mode      input   1     west  Metal3  2,086.56
-win_data       input   64    west  Metal3  13.02     197.82       2.94
-win_first      input   1     west  Metal3  10.08
-win_valid      input   1     west  Metal3  7.14
-win_credit     output  1     west  Metal3  200.76
-res_data       output  64    east  Metal3  538.86    784.56       3.78
-res_first      output  1     east  Metal3  788.34
-res_valid      output  1     east  Metal3  792.12
-ring_out       output  44    east  Metal3  1,317.54  1,487.64     3.78
-scan_out       output  16    east  Metal3  70.14     1,990.38     128.52
-scan_ring_out  output  1     east  Metal3  1,491.42
+clk            input   1     west  Metal3  2,076.48
+ring_clk       input   1     west  Metal3  2,081.52
+ring_in        input   44    west  Metal3  1,892.94  2,019.36     2.94
+ring_rst_n     input   1     west  Metal3  2,091.60
+rst_n          input   1     west  Metal3  2,086.56
+scan_en        input   1     west  Metal3  2,096.64
+scan_in        input   16    west  Metal3  2,025.24  2,069.34     2.94
+scan_ring_in   input   1     west  Metal3  2,022.30
+test_mode      input   1     west  Metal3  2,101.68
+win_data       input   64    west  Metal3  16.38     201.60       2.94
+win_first      input   1     west  Metal3  13.44
+win_valid      input   1     west  Metal3  10.50
+win_credit     output  1     west  Metal3  204.54
+res_data       output  64    east  Metal3  546.42    792.12       3.78
+res_first      output  1     east  Metal3  795.90
+res_valid      output  1     east  Metal3  799.68
+ring_out       output  44    east  Metal3  1,325.10  1,495.20     3.78
+scan_out       output  16    east  Metal3  73.92     2,001.72     128.52
+scan_ring_out  output  1     east  Metal3  1,498.98
 =============  ======  ====  ====  ======  ========  ===========  ======
 
 .. pin-groups-end
+
+Against release 1.2 (run 007, 6,310.08 x 2,101.68 um) the outline is
+36.48 um wider and 15.12 um taller, to take the spare cells, and every pin
+has moved. The chip must therefore take the new abstract in place of release
+1.2's.
+
+Spare cells and ECO
+-------------------
+
+Both levels contain spare cells, so that a late change of logic can be made
+in metal alone. They stand in clusters of 15 cells (244.94 um2), each with
+tie cells of its own. Every input of a spare gate or flop is tied to its
+cluster's tie-low or tie-high net, and no spare output has a load. Every
+spare cell is fixed in place. The flow lists each cluster with its origin in
+``spares.txt`` among the level's results, and the tile's placement picture
+(``runs/mle_tile_units.png``) marks its clusters.
+
+=====  ========  =====  ==========  ===============================================
+level  clusters  cells  area (um2)  placement
+=====  ========  =====  ==========  ===============================================
+tile   112       1,680  27,434      a grid of 8 x 14 over the core
+top    22        330    5,389       18 in the west region (a row of 5 below the
+                                    memories' stack, a row of 5 above it and 8 in
+                                    the strip east of the memories), 4 in the east
+                                    region
+=====  ========  =====  ==========  ===============================================
+
+Each cluster holds two spare flops. In a tile the 6 clusters in the settings'
+region clock their 12 flops from ``ring_clk``, and the other 212 spare flops
+are on ``clk``. All 44 spare flops of the top are on ``clk``. The spare
+flops are sinks of the clock trees and are counted among the registers under
+Clocks, and they are not on the scan chains.
+
+The function of release 1.3 differs from release 1.2's in one register.
+``fits_flagged`` (tile register 0x13) now counts fits flagged ``singular``
+or ``non_finite`` alone, as given in ``interface.rst``. In each tile the
+counter's four-input NOR read all four flags, and its two inputs that read
+``flags[1]`` and ``flags[3]`` are re-tied to the tie-low net of cluster
+``spare_r06_c01`` (``spare_r06_c01_low``). The masks that change are Metal1
+to Metal4 with Via1 to Via3. Sign-off's frozen check on the tile's ECO found
+0 cells added, moved or removed and 3 nets rerouted, with the base layers,
+the placement, the clock tree, the pins, the pin order, the outline and the
+masks from Via4 to TopMetal2 unchanged.
+
+The ECO therefore changes nothing that the chip connects to. The pins, pin
+order and outline of both levels are those of the base, and the tile's
+outline is 1,353.12 x 2,067.66 um. The views relate to the base as follows.
+
+========================  =====================================================
+view                      release 1.3
+========================  =====================================================
+tile LEF                  byte for byte the base's
+tile GDS, Liberty (slow,  written again from the ECO's database, as are its
+typical, fast)            netlists and parasitics
+top's own layout          the base's
+top GDS                   the base's, merged again with the changed tile's GDS
+========================  =====================================================
 
 Power
 -----
@@ -98,9 +161,9 @@ um from the block's lower left corner.
 ===  =========  ==========  =====  =====  ========  ========  =====
 pin  layer      straps      width  pitch  first at  last at   count
 ===  =========  ==========  =====  =====  ========  ========  =====
-VDD  TopMetal1  vertical    2.20   25.20  30.04     6,304.84  250
+VDD  TopMetal1  vertical    2.20   25.20  30.04     6,330.04  251
 VDD  TopMetal2  horizontal  2.20   75.60  55.18     2,096.38  28
-VSS  TopMetal1  vertical    2.20   25.20  17.44     6,292.24  250
+VSS  TopMetal1  vertical    2.20   25.20  17.44     6,342.64  252
 VSS  TopMetal2  horizontal  2.20   75.60  17.38     2,058.58  28
 ===  =========  ==========  =====  =====  ========  ========  =====
 
@@ -120,33 +183,41 @@ supplies ideal at its pins. It is shared out between the levels, because
 their drops add. The chip's own drop to the block's straps is outside this
 budget and must be budgeted by the chip.
 
-=====  =====================  =====================  =====================
-level  share of the 3% limit  ``VDD`` drop at        ``VSS`` drop at
-                              sign-off (run 007)     sign-off (run 007)
-=====  =====================  =====================  =====================
-top    1% (12 mV)             0.145% (1.74 mV)       0.169% (2.03 mV)
-tile   2% (24 mV)             0.078% (0.93 mV)       0.057% (0.68 mV)
-=====  =====================  =====================  =====================
+=====  =====================  ===  ==================  ==================
+level  share of the 3% limit  run  ``VDD`` drop at     ``VSS`` drop at
+                                   sign-off            sign-off
+=====  =====================  ===  ==================  ==================
+top    1% (12 mV)             007  0.145% (1.74 mV)    0.169% (2.03 mV)
+tile   2% (24 mV)             008  0.044% (0.531 mV)   0.061% (0.736 mV)
+=====  =====================  ===  ==================  ==================
 
 The top's drops are estimates, because sign-off takes the tiles as
-abstracts there.
+abstracts there. They are run 007's, on the top's layout before it was
+rebuilt with the spares and the wider outline. The tile's drops are those of
+the sign-off of run 008's base.
 
-The power figure below is that of the sign-off power check on run 007, at
-the typical corner (1.20 V, 25 C) with typical parasitics. Its activity is
-the testbench's ``workload`` run, the sustained workload at one fit every
-275 cycles of ``clk`` at 155 MHz, over 91.9 us of simulated time. Each tile
-counts with the power of its own sign-off run on the same workload.
+The power figures below are those of the sign-off power check, at the
+typical corner (1.20 V, 25 C) with typical parasitics. Their activity is the
+testbench's ``workload`` run, the sustained workload at one fit every 275
+cycles of ``clk`` at 155 MHz, over 91.9 us of simulated time. Each tile
+counts with the power of its own sign-off run on the same workload. The
+run 008 column gives the tiles alone, since the top's sign-off of that run
+is not yet available.
 
-=================================  ========
-part                               power
-=================================  ========
-four tiles                         488 mW
+=================================  ========  ========
+part                               run 007   run 008
+=================================  ========  ========
+one tile                           121.9 mW  126.7 mW
+four tiles                         488 mW    507 mW
 sixteen SRAMs                      10 mW
 top's own cells (by difference)    30 mW
 block                              528 mW
-=================================  ========
+=================================  ========  ========
 
-At 1.2 V the block draws about 0.44 A on average over the workload.
+The tile of run 008 draws 4.8 mW more than run 007's, for the clock pins of
+its 224 spare flops and its rebuilt clock tree. At 1.2 V the block of run
+007 draws about 0.44 A on average over the workload, and the tiles of run
+008 add about 16 mA to that.
 
 Clocks
 ------
@@ -163,22 +234,33 @@ ring_clk    40 ns, 25 MHz           40 ns, 25 MHz            1.2 / 0.05 ns
 
 The insertion delay from each clock pin to the block's registers (the tiles'
 included) is given below, from the delivered netlists and parasitics of run
-007, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The registers
-are the flops and the latches of the tiles' stores. The mean is midway
-between the early and late arrival of each register, as the port budgets
-count it. The SRAMs' clock pins run early on purpose and are left out. The
-Liberty views carry the clock tree delay as clock tree paths on ``clk`` and
-``ring_clk``, whose earliest arrival is the SRAMs'.
+008, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The tile's
+rows are measured in the same way from the tile's own clock pins in its
+views. The registers are the flops, spare flops included, and the latches of
+the tiles' stores. The mean is midway between the early and late arrival of
+each register, as the port budgets count it. The SRAMs' clock pins run early
+on purpose and are left out. The Liberty views carry the clock tree delay as
+clock tree paths on ``clk`` and ``ring_clk``, whose earliest arrival is the
+SRAMs'.
 
-==========  ======  =========  =========  ==========  ==========
-clock       corner  registers  mean (ns)  earliest    latest
-                                          (ns)        (ns)
-==========  ======  =========  =========  ==========  ==========
-clk         slow    64,584     4.46       4.02        4.87
-clk         fast    64,584     1.78       1.61        1.94
-ring_clk    slow    5,155      1.92       1.72        2.10
-ring_clk    fast    5,155      0.85       0.79        0.92
-==========  ======  =========  =========  ==========  ==========
+=====  ==========  ======  =========  =========  ==========  ==========
+level  clock       corner  registers  mean (ns)  earliest    latest
+                                                 (ns)        (ns)
+=====  ==========  ======  =========  =========  ==========  ==========
+block  clk         slow    65,476     4.468      4.056       4.870
+block  clk         fast    65,476     1.772      1.613       1.921
+block  ring_clk    slow    5,203      2.370      2.183       2.571
+block  ring_clk    fast    5,203      1.020      0.936       1.097
+tile   clk         slow    15,632     1.955      1.738       2.204
+tile   clk         fast    15,632     0.804      0.728       0.895
+tile   ring_clk    slow    1,219      1.102      1.018       1.201
+tile   ring_clk    fast    1,219      0.461      0.428       0.498
+=====  ==========  ======  =========  =========  ==========  ==========
+
+Against run 007 the block's mean arrival of ``ring_clk`` is 0.45 ns later at
+the slow corner and 0.17 ns later at the fast one, and that of ``clk``
+within 0.01 ns. The top's clock trees were built again in run 008. The ECO
+touches no clock net.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip's tree should therefore take the
@@ -309,8 +391,9 @@ Test
 Every flop is a scan flop. The chains run west to east through the feeder,
 the four tiles and the collector, from ``scan_in`` and ``scan_ring_in`` on
 the west edge to ``scan_out`` and ``scan_ring_out`` on the east edge. The
-lengths below are those of run 007's stitching (``scan_chains.txt`` of each
-level), the top's part plus four times the tile's.
+lengths below are those of the stitching of run 008, the same as in run 007
+(``scan_chains.txt`` of each level), the top's part plus four times the
+tile's.
 
 ============================  ========  ================================
 chains                        clock     length (flops)
@@ -321,7 +404,7 @@ ring                          ring_clk  1,059
 ============================  ========  ================================
 
 The tiles' stores are latch arrays, and their latches (6,396 in each tile)
-are not on the chains.
+are not on the chains. Neither are the spare flops.
 
 ==============  ==============  ================  ==================================
 mode            ``scan_en``     ``test_mode``     use
@@ -352,7 +435,8 @@ Physical verification
 
 Sign-off runs the kit's DRC and LVS decks on the final GDS of each level,
 the top with the tiles and the SRAMs as black boxes, and both levels pass
-them in run 007.
+them in run 007. The base tile of run 008 passes them too. The figures of
+run 008's top and of the tile's ECO are not yet recorded.
 
 The tile's abstract carries the antenna areas of its pins, so the top's
 router repairs nets across the tile's edge as its own. A stricter copy of
@@ -392,12 +476,16 @@ The script repeats these runs in 93 s with two jobs (run 007's layouts)::
 Views
 -----
 
-``make views`` builds the views of both levels into ``build/views/mle_tile``
-and ``build/views/mle_top`` from each level's final database after the ECO
-stage, the tile first, and then reads every view back. ``make views-check``
-reads existing views back alone. The results to build from can be changed
-with ``VIEWS_TILE_RESULTS`` and ``VIEWS_TOP_RESULTS``, and the tile's LEF and
-Liberty that the top's views take with ``VIEWS_TILE_MACRO``.
+``make views`` builds the views of the layouts that ship, those after the
+ECO, into ``build/eco/views/mle_tile`` and ``build/eco/views/mle_top``, the
+tile first, and then reads every view back. The tile's views come from its
+database after the ECO, and the top's from its own database, which is the
+base's, with the changed tile's views as its macros. ``make views-check``
+reads back the views in ``VIEWS_BUILD`` alone (``build/views`` unless set).
+``VIEWS_TILE_RESULTS``, ``VIEWS_TOP_RESULTS`` and ``VIEWS_TILE_MACRO`` name
+the results and the tile views that ``make views-tile``, ``views-top`` and
+the read-back take. Left unset, they name the base's layouts and the tile
+views in ``VIEWS_BUILD``.
 
 ==========================  ==================================================
 file                        content
@@ -460,11 +548,11 @@ Read-back
 ---------
 
 ``make views`` reads each view back once and fails when a read fails. The
-report is ``build/views/reports/readback.txt``. The figures below are from
-the views of run 007's layouts.
+report is ``build/eco/views/reports/readback.txt``. The figures below are
+from the views of run 008's layouts after the ECO, and no read failed.
 
 =========  ============================================  ================================
-view       read by                                       result (run 007)
+view       read by                                       result (run 008)
 =========  ============================================  ================================
 LEF        a fresh database, with the kit's technology   both levels read, sizes and pins
            and cell LEFs, and for the top the SRAM's     as in the layout
@@ -489,30 +577,32 @@ tiles.
 comparison                         corner  setup, largest   hold, largest
                                            difference       difference
 =================================  ======  ===============  ===============
-tile model, 521 ports              slow    -0.010 ns        +0.002 ns
-tile model, 521 ports              fast    -0.006 ns        +0.002 ns
-tile model in the top, 30 edges    slow    -0.010 ns        -0.001 ns
-tile model in the top, 30 edges    fast    -0.006 ns        -0.001 ns
-top model, 255 ports               slow    -0.008 ns        -0.006 ns
+tile model, 521 ports              slow    -0.004 ns        +0.003 ns
+tile model, 521 ports              fast    -0.003 ns        +0.002 ns
+tile model in the top, 30 edges    slow    -0.006 ns        +0.002 ns
+tile model in the top, 30 edges    fast    -0.004 ns        0.000 ns
+top model, 255 ports               slow    -0.011 ns        -0.006 ns
 top model, 255 ports               fast    -0.003 ns        -0.002 ns
 =================================  ======  ===============  ===============
 
-A difference is the model's slack minus the netlist's. The typical models
-agree as closely. The reset ports are left out of the table, because the
-models carry no maximum-delay bound for them. Their recovery arcs read up to
-1.8 ns (tile) and 4.2 ns (top) more setup slack than the bounded netlist
-paths at the slow corner.
+A difference is the model's slack minus the netlist's. The top model's
+largest setup difference (``res_data[50]``) is its only one over 10 ps. The
+typical models agree as closely. The reset ports are left out of the table,
+because the models carry no maximum-delay bound for them. Their recovery
+arcs read up to 1.8 ns (tile) and 4.2 ns (top) more setup slack than the
+bounded netlist paths at the slow corner.
 
 With the delivered constraints, netlists and parasitics the whole block
 (flat) has 0.000 ns of setup slack at the slow corner, where the tiles'
-latches borrow, and 0.115 ns of hold slack at the fast one, in the
-functional and the shift mode alike (run 007). The top's own paths, with the
-tiles' models, have 0.876 ns of setup slack at the slow corner and 0.124 ns
+latches borrow, and 0.119 ns of hold slack at the fast one, in the
+functional and the shift mode alike (run 008). The top's own paths, with the
+tiles' models, have 0.897 ns of setup slack at the slow corner and 0.128 ns
 of hold slack at the fast one in the functional mode. These top figures rest
 on the tiles' abstracts and are estimates, as are the top's sign-off slack
-and static drop. The flat figures are not. The tile views that the flow
-writes for the top take the same corner parasitics as the delivered views,
-so the top's flow and sign-off time the tiles as the delivered views do.
+and static drop (run 007). The flat figures are not. The tile views that the
+flow writes for the top take the same corner parasitics as the delivered
+views, so the top's flow and sign-off time the tiles as the delivered views
+do.
 
 The GDS, LEF and netlists of the top were read, but the GDS was not run
-through DRC or LVS here, which sign-off covers on the same layouts.
+through DRC or LVS here, which is left to sign-off.
