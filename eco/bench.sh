@@ -10,14 +10,14 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 # the locked run whose tiles get clamped-only and singular fits, and snapshot
-# seeds with a fit flagged clamped alone (1) and one flagged saturated and
-# clamped (9)
+# seeds with a fit flagged clamped alone (1), one flagged saturated and
+# clamped (9) and one flagged saturated alone (3099)
 
 # The snapshot windows come from the simulator's $urandom, so another simulator
 # version can move them. The runs on the frozen RTL show that each seed still
 # tells the two rules apart.
 locked_run="+test=degenerate +seed=3"
-snapshot_seeds="1 9"
+snapshot_seeds="1 9 3099"
 
 failed=0
 
