@@ -363,7 +363,8 @@ spares, and E7 from the ECO's first route on the rebuilt base.
        base.
      - low
      - The tile's ECO configuration carries the goals and runs the
-       patched snapshot bench with the base's plusargs and seed 9.
+       patched snapshot bench with the base's plusargs and seeds 9 and
+       3099.
      - the ECO's whole run
    * - E6
      - The plan gave Metal1 a wrong reason, said that every net that

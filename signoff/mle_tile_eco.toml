@@ -50,9 +50,10 @@ figure = "power_mw"
 max = 134
 
 # the patched snapshot bench, with fits_flagged counting singular and
-# non_finite fits alone, in the base's runs and one with a fit flagged
-# saturated and clamped (seed 9)
+# non_finite fits alone, in the base's runs, one with a fit flagged
+# saturated and clamped (seed 9) and one with a fit flagged saturated alone
+# (seed 3099)
 [[extra_bench]]
 top = "mle_snapshot_tb"
 files = ["build/eco/src/tb/sg13g2_slgcp_1.sv", "build/eco/src/tests/snapshot/mle_snapshot_tb.sv"]
-plusargs = ["+seed=1", "+seed=9", "+seed=2 +windows=24", "+seed=3 +windows=24", "+seed=5 +windows=24"]
+plusargs = ["+seed=1", "+seed=9", "+seed=3099", "+seed=2 +windows=24", "+seed=3 +windows=24", "+seed=5 +windows=24"]
