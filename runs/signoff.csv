@@ -18,16 +18,16 @@ mle_tile,wire_length_um,5.83476e+06
 mle_top,bench_cycles_per_fit,275
 mle_top,bench_fit_latency_cycles,3282
 mle_top,bench_fit_latency_spread_cycles,0
-mle_top,cell_area_um2,322595
-mle_top,core_area_um2,1.3198e+07
-mle_top,die_area_um2,1.32618e+07
+mle_top,cell_area_um2,320746
+mle_top,core_area_um2,1.33702e+07
+mle_top,die_area_um2,1.34344e+07
 mle_top,excepted_endpoints,3042
 mle_top,exceptions,17
-mle_top,hold_slack_ns,0.108807
+mle_top,hold_slack_ns,0.129276
 mle_top,max_delays_ns,46.45
 mle_top,period_ns,6.45
-mle_top,power_mw,527.837
-mle_top,setup_slack_ns,0.783537
+mle_top,power_mw,546.994
+mle_top,setup_slack_ns,0.930725
 mle_top,synth_cells,9885
 mle_top,timed_endpoints,18850
-mle_top,wire_length_um,1.60025e+06
+mle_top,wire_length_um,1.56908e+06
