@@ -24,7 +24,7 @@ export FLAT_SDC ?= constraints/mle_top_func.sdc
 # workload run of the testbench
 FIT_LATENCY_LOG ?= build/bench/logs/verilator_test_workload.log
 
-CHECKS = pin-offset flat-timing clock-skew utilization channel-width hold-buffers xcheck scan fit-latency
+CHECKS = pin-offset flat-timing clock-skew utilization channel-width hold-buffers xcheck scan fit-latency top-unchanged
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
@@ -66,6 +66,21 @@ check-channel-width:
 check-hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py --def tile=$(CHECK_TILE)/$(CHECK_STAGE).def \
 		--def top=$(CHECK_TOP)/$(CHECK_STAGE).def --lef $(CHECK_TILE_LEF)
+
+# The ECO leaves the top's own layout as the base's. Sign-off's frozen check
+# refuses a start equal to the final layout, so the files are compared here.
+CHECK_TOP_BASE ?= $(call eco_results,top)
+
+check-top-unchanged:
+	status=0; \
+	for file in def v sdc; do \
+	  if cmp -s $(CHECK_TOP_BASE)/$(CHECK_STAGE).$$file $(CHECK_TOP)/$(CHECK_STAGE).$$file; then \
+	    echo "top $(CHECK_STAGE).$$file: unchanged"; \
+	  else \
+	    echo "top $(CHECK_STAGE).$$file: differs from $(CHECK_TOP_BASE) or missing"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 check-xcheck:
 	tests/xcheck/run.sh
