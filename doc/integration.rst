@@ -13,11 +13,10 @@ come from run 008 (``runs/008_release_1_3.rst``). Its base was built at both
 levels with spare cells by the flow of commit 0723156 from the RTL frozen at
 commit f0282ab, and the change of ``fits_flagged`` was then made on the base
 as the metal-only ECO of commit a9d2be4. Release 1.3 ships the ECO's
-layouts. The top's sign-off figures of run 008 (static drop, block power and
-the top's own timing) are not yet available. Where a table gives top
-figures of run 007 (``runs/007_release_1_2.rst``) they are labelled so, and
-they were measured before the top's own layout was rebuilt in run 008 with
-the spares and a wider outline. The pin and supply tables are generated
+layouts. The top's own layout is the same in the base and after the ECO,
+so the top's sign-off figures (static drop, block power and the top's own
+timing) are those of the base top's whole sign-off of run 008. Figures of
+run 007 (``runs/007_release_1_2.rst``) are labelled so. The pin and supply tables are generated
 from the block's abstract by ``make pin-table`` and are refreshed with the
 layout.
 
@@ -187,37 +186,33 @@ budget and must be budgeted by the chip.
 level  share of the 3% limit  run  ``VDD`` drop at     ``VSS`` drop at
                                    sign-off            sign-off
 =====  =====================  ===  ==================  ==================
-top    1% (12 mV)             007  0.145% (1.74 mV)    0.169% (2.03 mV)
+top    1% (12 mV)             008  0.161% (1.93 mV)    0.159% (1.90 mV)
 tile   2% (24 mV)             008  0.044% (0.531 mV)   0.061% (0.736 mV)
 =====  =====================  ===  ==================  ==================
 
 The top's drops are estimates, because sign-off takes the tiles as
-abstracts there. They are run 007's, on the top's layout before it was
-rebuilt with the spares and the wider outline. The tile's drops are those of
-the sign-off of run 008's base.
+abstracts there. The drops of both levels are those of the sign-off of run
+008's base.
 
 The power figures below are those of the sign-off power check, at the
 typical corner (1.20 V, 25 C) with typical parasitics. Their activity is the
 testbench's ``workload`` run, the sustained workload at one fit every 275
 cycles of ``clk`` at 155 MHz, over 91.9 us of simulated time. Each tile
-counts with the power of its own sign-off run on the same workload. The
-run 008 column gives the tiles alone, since the top's sign-off of that run
-is not yet available.
+counts with the power of its own sign-off run on the same workload.
 
 =================================  ========  ========
 part                               run 007   run 008
 =================================  ========  ========
 one tile                           121.9 mW  126.7 mW
 four tiles                         488 mW    507 mW
-sixteen SRAMs                      10 mW
-top's own cells (by difference)    30 mW
-block                              528 mW
+sixteen SRAMs                      10 mW     10 mW
+top's own cells (by difference)    30 mW     30 mW
+block                              528 mW    547 mW
 =================================  ========  ========
 
 The tile of run 008 draws 4.8 mW more than run 007's, for the clock pins of
 its 224 spare flops and its rebuilt clock tree. At 1.2 V the block of run
-007 draws about 0.44 A on average over the workload, and the tiles of run
-008 add about 16 mA to that.
+008 draws about 0.46 A on average over the workload.
 
 Clocks
 ------
@@ -435,8 +430,8 @@ Physical verification
 
 Sign-off runs the kit's DRC and LVS decks on the final GDS of each level,
 the top with the tiles and the SRAMs as black boxes, and both levels pass
-them in run 007. The base tile of run 008 passes them too. The figures of
-run 008's top and of the tile's ECO are not yet recorded.
+them in run 007. Both levels of run 008 pass them, in the base's whole
+sign-off and in the ECO's release runs.
 
 The tile's abstract carries the antenna areas of its pins, so the top's
 router repairs nets across the tile's edge as its own. A stricter copy of
@@ -595,11 +590,11 @@ bounded netlist paths at the slow corner.
 With the delivered constraints, netlists and parasitics the whole block
 (flat) has 0.000 ns of setup slack at the slow corner, where the tiles'
 latches borrow, and 0.119 ns of hold slack at the fast one, in the
-functional and the shift mode alike (run 008). The top's own paths, with the
-tiles' models, have 0.897 ns of setup slack at the slow corner and 0.128 ns
-of hold slack at the fast one in the functional mode. These top figures rest
-on the tiles' abstracts and are estimates, as are the top's sign-off slack
-and static drop (run 007). The flat figures are not. The tile views that the
+functional and the shift mode alike (run 008). At the top's sign-off, its
+own paths with the tiles' models have 0.931 ns of setup slack at the slow
+corner and 0.129 ns of hold slack at the fast one (run 008). These top
+figures rest on the tiles' abstracts and are estimates, as is the top's
+static drop. The flat figures are not. The tile views that the
 flow writes for the top take the same corner parasitics as the delivered
 views, so the top's flow and sign-off time the tiles as the delivered views
 do.
