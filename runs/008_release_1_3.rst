@@ -250,11 +250,11 @@ The kit's extra rules on the top's GDS (``signoff/mle_top_extra_rules.toml``,
 after a first attempt at four ran out of memory. Its wells deck finished
 with the 1,040 NW.b1 markers inside the memories of banks 0 and 3 that run
 007's wells deck gave as well (``doc/integration.rst``, Physical
-verification). Its back-end deck ran out of memory at 33.7 GB beside the
-front-end deck (14.6 GB), and the front-end deck was still running after
-75 minutes, when this record was written, so the top's extra-rules DRC of
-run 008 has no result. The back-end deck needs a run of its own on this
-machine's 47 GB.
+verification). Its front-end deck ended after 44 minutes with no marker.
+Its back-end deck ran out of memory at 33.7 GB beside the front-end deck
+(14.6 GB), and its second attempt, alone at 9.3 GB, had reached Metal3's
+rules when this record was written, so the top's extra-rules DRC of run 008
+has no verdict and its back-end layers no result.
 
 Before and after
 ----------------

@@ -64,7 +64,7 @@ layouts.
 | static IR drop | 3% (2% tile, 1% top) | 0.061% (tile), 0.161% (top), supplies ideal at the pins | met |
 | power, block | reported | 547.0 mW the block (typical corner) | reported |
 | DRC, LVS, main rules | clean | 0 markers and LVS pass at both levels | met |
-| DRC, kit's extra rules | clean | drc 3 of 3 and lvs pass on the ECO's tile (`--only decks`, `extra_rules` on); at the top the run had not ended (`runs/008_release_1_3.rst`) | open at the top |
+| DRC, kit's extra rules | clean | drc 3 of 3 and lvs pass on the ECO's tile (`--only decks`, `extra_rules` on); at the top the front-end deck gave no marker and the back-end deck had not ended (`runs/008_release_1_3.rst`) | open at the top |
 | global route | no overflow | 0 at both levels | met |
 | mutation score | 26 of 30 (85%) | 25 of 30 (tile, base and ECO), 28 of 30 (top) | open at the tile |
 
