@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 6
+# The placer and router give the same layout again only at the same thread count.
+# Run 008's layouts, which release 1.3 ships, were built at eight.
+FLOW_THREADS ?= 8
 SYNTH_BUILD ?= build/synth
 
 TILE_NETLIST ?= $(SYNTH_BUILD)/mle_tile/mle_tile.v
