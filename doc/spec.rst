@@ -883,6 +883,22 @@ record gives the nets rerouted, the spare and tie cells used, the masks
 changed, and the setup and hold slack at the slow and fast corners and the
 static drop, each before and after.
 
+The change's tests (``make eco-bench``) run the patched top bench in the
+locked run ``+test=degenerate +seed=3``, which holds clamped-only, singular,
+and singular and clamped fits, and the patched snapshot bench in seeds 1, 9
+and 3099, which hold fits flagged clamped alone, saturated and clamped, and
+saturated alone. No locked vector holds a fit flagged ``non_finite``, so the
+ECO adds the case ``non_finite``, which ``eco/non_finite_case.py`` writes
+into the copy's vectors from the reference model, and a run of the patched
+top bench that applies it (``+test=non_finite``). Its settings hold
+``lo_N`` and ``hi_N`` both at the largest finite value, and of its eight
+windows of random pixels the first four give each tile a fit flagged
+``non_finite``, ``saturated`` and ``clamped``, and the last four a fit
+flagged ``saturated`` and ``clamped``, which the new count leaves out. The
+patched RTL must pass every run. The frozen RTL must fail each one on
+``fits_flagged`` alone, and the patched RTL with ``non_finite`` left out of
+the count must fail the run ``non_finite`` on ``fits_flagged`` alone.
+
 RTL freeze
 ----------
 

@@ -10,7 +10,50 @@
    // collector registers
    localparam logic [5:0] COLLECTOR_SENT = 6'h00;
    localparam logic [5:0] COLLECTOR_STATUS = 6'h01;
-@@ -1131,7 +1134,7 @@
+@@ -107,10 +110,12 @@
+   localparam int APPLIED = 3;
+   localparam int CREEP = 4;
+   localparam int FAINT = 5;
+-  localparam int MADE = 6;
+-  localparam int CASES = 7;
++  localparam int NON_FINITE = 6;
++  localparam int MADE = 7;
++  localparam int CASES = 8;
+   localparam int CASE_WINDOWS = 64;
+-  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "faint", "made"};
++  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "faint", "non_finite",
++                                           "made"};
+ 
+   typedef struct {
+     logic [WORDS-1:0][63:0] words;
+@@ -326,6 +331,7 @@
+     static logic [31:0] applied_settings [SETTINGS];
+     static logic [31:0] refused_settings [SETTINGS];
+     static logic [31:0] creep_settings [SETTINGS];
++    static logic [31:0] non_finite_settings [SETTINGS];
+     static logic [31:0] default_settings [SETTINGS];
+     static int case_windows [CASES];
+ 
+@@ -384,14 +390,17 @@
+       foreach (applied_settings[i]) applied_settings[i] = MISSING_WORD[31:0];
+       foreach (refused_settings[i]) refused_settings[i] = MISSING_WORD[31:0];
+       foreach (creep_settings[i]) creep_settings[i] = MISSING_WORD[31:0];
++      foreach (non_finite_settings[i]) non_finite_settings[i] = MISSING_WORD[31:0];
+       $readmemh("tests/cases/applied.cfg.hex", applied_settings);
+       $readmemh("tests/cases/refused.cfg.hex", refused_settings);
+       $readmemh("tests/cases/creep.cfg.hex", creep_settings);
++      $readmemh("tests/cases/non_finite.cfg.hex", non_finite_settings);
+       for (int i = 0; i < SETTINGS; i++) begin
+         default_settings[i] = DEFAULT_SETTINGS[i];
+         if ($isunknown(applied_settings[i]) || $isunknown(refused_settings[i]) || $isunknown(creep_settings[i])
+             || applied_settings[i] == MISSING_WORD[31:0] || refused_settings[i] == MISSING_WORD[31:0]
+-            || creep_settings[i] == MISSING_WORD[31:0]) begin
++            || creep_settings[i] == MISSING_WORD[31:0]
++            || $isunknown(non_finite_settings[i]) || non_finite_settings[i] == MISSING_WORD[31:0]) begin
+           fail("settings files are incomplete");
+           return;
+         end
+@@ -1131,7 +1140,7 @@
        // counters
        foreach (flagged[t]) flagged[t] = 0;
        for (int i = 0; i < windows; i++) begin
@@ -19,7 +62,32 @@
        end
        refresh_all();
        check_feeder_counters(windows, 0, 0, 0);
-@@ -1354,11 +1357,11 @@
+@@ -1158,6 +1167,24 @@
+       end
+     endtask
+ 
++    // the photon count held at the largest finite value, where some fits are flagged non_finite, which
++    // fits_flagged counts, and the others saturated and clamped, which it leaves out
++    static task run_non_finite();
++      int windows = case_windows[NON_FINITE];
++
++      host_apply(non_finite_settings, 1'b0, 400);
++      check_defaults_flag(1'b0, "after the non-finite set");
++      for (int t = 0; t < TILES; t++) check_settings(t, non_finite_settings, "non-finite set");
++      queue_case(NON_FINITE, 0, windows, 30);
++      wait_results(FIT_TIMEOUT * (windows / SLOTS + 2));
++
++      refresh({1, 2, 3, 4});
++      for (int t = 0; t < TILES; t++) begin
++        ring_check(tile_node(t), TILE_FITS_DONE, 32'(fits_sent(t)), "fits_done");
++        ring_check(tile_node(t), TILE_FITS_FLAGGED, 32'(fits_sent(t, 1'b1)), "fits_flagged");
++      end
++    endtask
++
+     static task run_ring();
+       int tags [$];
+       int tag;
+@@ -1354,11 +1381,11 @@
        ring_check(COLLECTOR, COLLECTOR_SENT, 32'(received), "results_sent");
      endtask
  
@@ -33,6 +101,14 @@
        end
        return count;
      endfunction
+@@ -2090,6 +2117,7 @@
+         "link_errors": run_link_errors();
+         "apply": run_apply();
+         "creep": run_creep();
++        "non_finite": run_non_finite();
+         "apply_reset": run_apply_reset();
+         "compute_reset": run_compute_reset();
+         "ring_reset": run_ring_reset();
 --- a/tests/snapshot/mle_snapshot_tb.sv
 +++ b/tests/snapshot/mle_snapshot_tb.sv
 @@ -20,6 +20,9 @@

@@ -17,6 +17,10 @@ mkdir -p "$build"
 # version can move them. The runs on the frozen RTL show that each seed still
 # tells the two rules apart.
 locked_run="+test=degenerate +seed=3"
+# the ECO's own run, whose vectors eco/non_finite_case.py writes into the
+# copy: a fit flagged non_finite for each tile, and one flagged saturated and
+# clamped
+patched_run="+test=non_finite"
 snapshot_seeds="1 9 3099"
 
 failed=0
@@ -118,41 +122,70 @@ if ! grep -qxF -- "$locked_run" "$copy/tb/runs.txt"; then
   echo "FAIL '$locked_run' is not a locked run of $copy/tb/runs.txt"
   exit 1
 fi
-run_name=$(echo "$locked_run" | sed 's/^+//; s/ +/,/g; s/=/_/g')
 
-# top bench on the patched RTL
+run_name() {
+  echo "$1" | sed 's/^+//; s/ +/,/g; s/=/_/g'
+}
+
+# top bench on the patched RTL, in each run
 top_list "$copy" > "$build/top_eco.f"
 if build_top top_eco; then
-  log=$build/top_eco_$run_name.log
+  for run in "$locked_run" "$patched_run"; do
+    log=$build/top_eco_$(run_name "$run").log
+    # shellcheck disable=SC2086
+    run_bench top_eco "top_eco_$(run_name "$run")" $run
+    status=$?
+    if passed "$log" $status; then
+      echo "PASS top bench on the patched RTL, $run: $(grep -E '^[0-9]+ fits checked' "$log")"
+    else
+      echo "FAIL top bench on the patched RTL, $run, see $log"
+      grep -m 5 '^ERROR\|%Error' "$log" | sed 's/^/    /'
+      failed=1
+    fi
+  done
+fi
+
+# bench, run, what the RTL is: the run must fail on fits_flagged alone
+fails_on_flagged() {
+  local bench=$1 run=$2 what=$3 log status
+  log=$build/${bench}_$(run_name "$run").log
   # shellcheck disable=SC2086
-  run_bench top_eco "top_eco_$run_name" $locked_run
+  run_bench "$bench" "${bench}_$(run_name "$run")" $run
   status=$?
   if passed "$log" $status; then
-    echo "PASS top bench on the patched RTL, $locked_run: $(grep -E '^[0-9]+ fits checked' "$log")"
-  else
-    echo "FAIL top bench on the patched RTL, $locked_run, see $log"
+    echo "FAIL top bench on $what, $run: passed, so the run does not tell the two rules apart"
+    failed=1
+  elif ! failed_cleanly "$log" $status || ! flagged_errors_only "$log"; then
+    echo "FAIL top bench on $what, $run: failed for another reason than fits_flagged, see $log"
     grep -m 5 '^ERROR\|%Error' "$log" | sed 's/^/    /'
     failed=1
+  else
+    echo "PASS top bench on $what, $run: failed with $(grep -c '^ERROR' "$log") fits_flagged mismatches"
+    grep '^ERROR' "$log" | sed 's/^/    /'
   fi
-fi
+}
 
 # the same bench on the frozen RTL, whose count of every flagged fit must show
 top_list . > "$build/top_frozen.f"
 if build_top top_frozen; then
-  log=$build/top_frozen_$run_name.log
-  # shellcheck disable=SC2086
-  run_bench top_frozen "top_frozen_$run_name" $locked_run
-  status=$?
-  if passed "$log" $status; then
-    echo "FAIL top bench on the frozen RTL, $locked_run: passed, so the run does not tell the two rules apart"
-    failed=1
-  elif ! failed_cleanly "$log" $status || ! flagged_errors_only "$log"; then
-    echo "FAIL top bench on the frozen RTL, $locked_run: failed for another reason than fits_flagged, see $log"
-    grep -m 5 '^ERROR\|%Error' "$log" | sed 's/^/    /'
-    failed=1
-  else
-    echo "PASS top bench on the frozen RTL, $locked_run: failed with $(grep -c '^ERROR' "$log") fits_flagged mismatches"
-    grep '^ERROR' "$log" | sed 's/^/    /'
+  for run in "$locked_run" "$patched_run"; do
+    fails_on_flagged top_frozen "$run" "the frozen RTL"
+  done
+fi
+
+# the patched RTL with non_finite left out of the count, which the ECO's run
+# must catch
+bad=$build/non_finite_dropped
+mkdir -p "$bad"
+sed 's/assign fit_flagged = flags\[0\] | flags\[2\];/assign fit_flagged = flags[0];/' \
+  "$copy/rtl/mle_formatter.sv" > "$bad/mle_formatter.sv"
+if cmp -s "$copy/rtl/mle_formatter.sv" "$bad/mle_formatter.sv"; then
+  echo "FAIL the patched count is not in $copy/rtl/mle_formatter.sv"
+  failed=1
+else
+  sed "s|^$copy/rtl/mle_formatter.sv\$|$bad/mle_formatter.sv|" "$build/top_eco.f" > "$build/top_dropped.f"
+  if build_top top_dropped; then
+    fails_on_flagged top_dropped "$patched_run" "the patched RTL without non_finite in the count"
   fi
 fi
 

@@ -1,11 +1,12 @@
-# patched copy of the frozen sources, whose design files name the copy's files
+# patched copy of the frozen sources, whose design files name the copy's files,
+# with the ECO's case non_finite among the copy's vectors
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_COPIED = rtl tb tests model designs
 ECO_PATCHES = eco/rtl.patch eco/bench.patch
 ECO_DESIGNS = $(ECO_SRC)/designs/mle_tile.json $(ECO_SRC)/designs/mle_top.json
 
-$(eval $(call content_stamp,eco_src,$(ECO_PATCHES) eco/relocate_designs.py $(sort $(shell find $(ECO_COPIED) -type f))))
+$(eval $(call content_stamp,eco_src,$(ECO_PATCHES) eco/relocate_designs.py eco/non_finite_case.py $(sort $(shell find $(ECO_COPIED) -type f))))
 
 # A failed step removes the copy, because its design files would otherwise
 # stand newer than the stamp and hold off the next attempt.
@@ -17,6 +18,7 @@ $(ECO_DESIGNS) &: $(call stamp,eco_src)
 	  patch -d $(ECO_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || { rm -rf $(ECO_SRC); exit 1; }; \
 	done
 	python3 eco/relocate_designs.py $(ECO_SRC) $(ECO_DESIGNS) || { rm -rf $(ECO_SRC); exit 1; }
+	python3 eco/non_finite_case.py $(ECO_SRC)/tests/cases || { rm -rf $(ECO_SRC); exit 1; }
 
 .PHONY: eco-src eco-bench
 eco-src: $(ECO_DESIGNS)
