@@ -10,50 +10,60 @@
    // collector registers
    localparam logic [5:0] COLLECTOR_SENT = 6'h00;
    localparam logic [5:0] COLLECTOR_STATUS = 6'h01;
-@@ -107,10 +110,12 @@
-   localparam int APPLIED = 3;
+@@ -108,9 +111,11 @@
    localparam int CREEP = 4;
    localparam int FAINT = 5;
--  localparam int MADE = 6;
+   localparam int MADE = 6;
 -  localparam int CASES = 7;
-+  localparam int NON_FINITE = 6;
-+  localparam int MADE = 7;
++  localparam int NON_FINITE = 7;
 +  localparam int CASES = 8;
    localparam int CASE_WINDOWS = 64;
 -  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "faint", "made"};
-+  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "faint", "non_finite",
-+                                           "made"};
++  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "faint", "made",
++                                           "non_finite"};
  
    typedef struct {
      logic [WORDS-1:0][63:0] words;
-@@ -326,6 +331,7 @@
+@@ -326,6 +331,8 @@
      static logic [31:0] applied_settings [SETTINGS];
      static logic [31:0] refused_settings [SETTINGS];
      static logic [31:0] creep_settings [SETTINGS];
 +    static logic [31:0] non_finite_settings [SETTINGS];
++    static bit with_non_finite;
      static logic [31:0] default_settings [SETTINGS];
      static int case_windows [CASES];
  
-@@ -384,14 +390,17 @@
-       foreach (applied_settings[i]) applied_settings[i] = MISSING_WORD[31:0];
-       foreach (refused_settings[i]) refused_settings[i] = MISSING_WORD[31:0];
-       foreach (creep_settings[i]) creep_settings[i] = MISSING_WORD[31:0];
-+      foreach (non_finite_settings[i]) non_finite_settings[i] = MISSING_WORD[31:0];
-       $readmemh("tests/cases/applied.cfg.hex", applied_settings);
-       $readmemh("tests/cases/refused.cfg.hex", refused_settings);
-       $readmemh("tests/cases/creep.cfg.hex", creep_settings);
-+      $readmemh("tests/cases/non_finite.cfg.hex", non_finite_settings);
-       for (int i = 0; i < SETTINGS; i++) begin
-         default_settings[i] = DEFAULT_SETTINGS[i];
-         if ($isunknown(applied_settings[i]) || $isunknown(refused_settings[i]) || $isunknown(creep_settings[i])
-             || applied_settings[i] == MISSING_WORD[31:0] || refused_settings[i] == MISSING_WORD[31:0]
--            || creep_settings[i] == MISSING_WORD[31:0]) begin
-+            || creep_settings[i] == MISSING_WORD[31:0]
-+            || $isunknown(non_finite_settings[i]) || non_finite_settings[i] == MISSING_WORD[31:0]) begin
-           fail("settings files are incomplete");
+@@ -345,8 +352,9 @@
+ 
+     // vector files
+     static task load_cases();
+-      for (int c = 0; c < MADE; c++) begin
++      for (int c = 0; c < CASES; c++) begin
+         int base = c * CASE_WINDOWS;
++        if (c == MADE || (c == NON_FINITE && !with_non_finite)) continue;
+ 
+         // short files leave the markers behind, which two-state simulators would otherwise read as zero
+         for (int i = 0; i < CASE_WINDOWS * BEATS; i++) beat_memory[base * BEATS + i] = {1'b0, MISSING_WORD};
+@@ -396,6 +404,18 @@
            return;
          end
-@@ -1131,7 +1140,7 @@
+       end
++
++      // the ECO's case stands in the patched copy alone, so only its own run reads it
++      if (with_non_finite) begin
++        foreach (non_finite_settings[i]) non_finite_settings[i] = MISSING_WORD[31:0];
++        $readmemh("tests/cases/non_finite.cfg.hex", non_finite_settings);
++        foreach (non_finite_settings[i]) begin
++          if ($isunknown(non_finite_settings[i]) || non_finite_settings[i] == MISSING_WORD[31:0]) begin
++            fail("tests/cases/non_finite.cfg.hex is incomplete");
++            return;
++          end
++        end
++      end
+     endtask
+ 
+     static function logic [64:0] case_beat(int case_id, int window, int beat);
+@@ -1131,7 +1151,7 @@
        // counters
        foreach (flagged[t]) flagged[t] = 0;
        for (int i = 0; i < windows; i++) begin
@@ -62,7 +72,7 @@
        end
        refresh_all();
        check_feeder_counters(windows, 0, 0, 0);
-@@ -1158,6 +1167,24 @@
+@@ -1158,6 +1178,24 @@
        end
      endtask
  
@@ -87,7 +97,7 @@
      static task run_ring();
        int tags [$];
        int tag;
-@@ -1354,11 +1381,11 @@
+@@ -1354,11 +1392,11 @@
        ring_check(COLLECTOR, COLLECTOR_SENT, 32'(received), "results_sent");
      endtask
  
@@ -101,7 +111,15 @@
        end
        return count;
      endfunction
-@@ -2090,6 +2117,7 @@
+@@ -2080,6 +2118,7 @@
+ 
+     static task run(string test_name, int seed);
+       rng = new(seed);
++      with_non_finite = test_name == "non_finite";
+       load_cases();
+       start_up(test_name == "credit_release" ? CREDIT_WAIT : 0);
+ 
+@@ -2090,6 +2129,7 @@
          "link_errors": run_link_errors();
          "apply": run_apply();
          "creep": run_creep();
