@@ -150,9 +150,30 @@ passed, and on the frozen RTL, which failed on ``fits_flagged`` alone (3,
 14, 12 and 14 mismatches). Seed 3099 holds a fit flagged ``saturated``
 alone (fit 3), found by running the reference model on the windows of
 seeds 1 to 4,000 and confirmed in the simulator; 12 of those seeds hold
-such a fit. No run holds a fit flagged ``non_finite``. A search of 57,493
-model fits over extreme windows and settings set that flag only with
-``lo_N`` at 3e37 or more, where ``N`` overflows in a later pass.
+such a fit. A search of 57,493 model fits over extreme windows and settings
+set ``non_finite`` only with ``lo_N`` at 3e37 or more, where ``N``
+overflows in a later pass, and no locked vector holds such a fit.
+
+Commits 831928f and 163e3b6 add the ECO's case ``non_finite``
+(``eco/non_finite_case.py``, ``lo_N`` and ``hi_N`` at the largest finite
+value, eight windows of random pixels) and its run ``+test=non_finite`` of
+the patched top bench. ``make eco-bench`` (19 minutes)::
+
+    PASS top bench on the patched RTL, +test=non_finite: 8 fits checked, 0 errors, 5527 cycles
+    PASS top bench on the frozen RTL, +test=non_finite: failed with 4 fits_flagged mismatches
+        ERROR at cycle 5290 (ring cycle 852): fits_flagged of tile 0 (address 13) reads 00000002, expected 00000001
+    PASS top bench on the patched RTL without non_finite in the count, +test=non_finite: failed with 4 fits_flagged mismatches
+        ERROR at cycle 5290 (ring cycle 852): fits_flagged of tile 0 (address 13) reads 00000000, expected 00000001
+
+Each tile gets one fit flagged ``non_finite``, ``saturated`` and
+``clamped`` (0xe) and one flagged ``saturated`` and ``clamped`` (0xa), and
+the RTL gives the model's words for all eight. At 831928f the case was
+read by every run of the patched bench, and sign-off, which runs that bench
+from the repository's vectors, failed each of its 12 runs with
+``non_finite.win.hex holds no window``. At 163e3b6 only the run
+``non_finite`` reads it, and sign-off's bench passes 16 of 16 on the ECO's
+top (``--only design,bench``). CI now runs those two checks on both ECO
+configurations. Sign-off's own runs do not include ``+test=non_finite``.
 
 Runs repeated on a new build
 ----------------------------
@@ -219,6 +240,10 @@ verdicts therefore depend on the machine's load, and the project counts
 104 as a survivor. The kit's extra rules on the ECO's tile GDS
 (``signoff/mle_tile_extra_rules.toml``, ``--only decks``, in the first
 build): lvs 9 of 9 (1,089 s) and drc 3 of 3 (5,340 s).
+On the ECO tile of the clean checkout of ``make signoff`` below
+(``--only decks -j 2``, 1 h 39 min, 11.2 GB at most) the same runs gave
+lvs 9 of 9 (1,450 s) and drc 3 of 3 (5,940 s), and none of the four decks'
+marker databases held a marker.
 
 ``signoff run signoff/mle_top_eco.toml --release`` on the top with the
 changed tile (70 minutes)::
@@ -246,15 +271,28 @@ one cell moved. It does not compare the merged GDS, whose tile cell is the
 ECO's. ``levels`` fails because the tile's release fails.
 
 The kit's extra rules on the top's GDS (``signoff/mle_top_extra_rules.toml``,
-``--only drc``) were started beside the top's release run, at two jobs
-after a first attempt at four ran out of memory. Its wells deck finished
-with the 1,040 NW.b1 markers inside the memories of banks 0 and 3 that run
-007's wells deck gave as well (``doc/integration.rst``, Physical
-verification). Its front-end deck ended after 44 minutes with no marker.
-Its back-end deck ran out of memory at 33.7 GB beside the front-end deck
-(14.6 GB), and its second attempt, alone at 9.3 GB, had reached Metal3's
-rules when this record was written, so the top's extra-rules DRC of run 008
-has no verdict and its back-end layers no result.
+``--only decks -j 1``) ran on 2026-12-24 in the clean checkout of ``make
+signoff`` below, on its ECO layouts, beside that run's ECO top (50
+minutes, 4.2 GB at most)::
+
+    PASS  lvs          11 of 11 items passed, 2561 s
+    PASS  drc          3 of 3 items passed, 3023 s
+            note: black boxes, not checked inside: mle_tile (passed in build/signoff/mle_tile/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+
+The deck ran 862 rules. The tiles stand as black boxes because the ECO
+tile's run passed drc and lvs on the same GDS. The first attempts of
+2026-12-23 had no such report yet, so they checked the tiles' contents
+too, which doubled the checked GDS (271 MB against 128 MB) and ran out of
+memory in the back-end deck. Sign-off sets aside two groups of markers that
+lie inside the black boxes. The wells deck gives the 1,040 NW.b1 markers
+inside the memories of banks 0 and 3 that run 007 gave as well
+(``doc/integration.rst``, Physical verification). The extra deck gives 8
+M3.d markers, two in each tile at the same place (3.485 um from the west
+edge, 1,371.285 and 1,424.215 um up), on a Metal3 shape of 0.71 x 0.20 um
+that the black box's edge cuts. In the tile's own GDS that polygon has
+0.1449 um2, over the rule's 0.144. The front-end and back-end decks give no
+marker.
 
 Before and after
 ----------------
@@ -279,15 +317,47 @@ block power           527.84 mW             546.99 mW
 hold buffers          0.13%, 1.00%          0.09%, 1.16%
 ====================  ====================  ====================
 
+make signoff from a clean checkout
+----------------------------------
+
+On 2026-12-24 a clone of commit 3e9d9d9 beside the repository, with an
+empty build folder and an empty HOME, ran ``make signoff`` as one command
+(3 h 51 min, exit status 0, 13.1 GB at most). It synthesized both levels,
+built the base and the ECO at eight threads, and ran the four sign-off runs
+and the own checks::
+
+    SIGNOFF OPEN mle_tile (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF OPEN mle_top (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, faults
+    SIGNOFF OPEN mle_tile (not signed off): 28 passed; open: mutants, goals; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF OPEN mle_top (not signed off): 29 passed; open: frozen, levels, goals; not applicable: rebuilt, faults
+
+The lines are, in order, the base tile, the base top, the ECO's tile and
+the ECO's top. Every open item stands on a row of ``signoff/pending``, and
+the ``record`` check passes 18 of 18 in each run. The final DEFs of both
+levels, base and ECO, equal run 008's byte for byte, and the GDS files
+differ only in their time stamps. The figures are run 008's: tile hold
++0.105 ns, power 126.67 mW, cell area 1,889,828 um2, 3 nets rerouted and no
+cell added or moved by the ECO, top setup +0.931 ns and hold +0.129 ns,
+547.0 mW. Mutants are 25 of 30 at the tile (control 18 of 20, with 95 and
+104 surviving and 106 caught by the snapshot bench, in the base and the
+ECO alike) and 28 of 30 at the top (control 17 of 20). Both ``frozen`` and
+``nets_rerouted`` at the ECO's top stop as in the release run. The
+prover's commands still run under ``prlimit --cpu=20``.
+
+``make check-floorplan`` and the ten own checks passed: pin offset 0,
+flat setup 0.000 ns (latches) with hold +0.331 ns slow and +0.072 ns fast,
+skew 0.377 ns slow and 0.140 ns fast with hops of 0.029 and 0.015 ns,
+utilization 68.1% and 61.8%, channels 14.88 um, hold buffers 0.09% and
+1.16%, ``xcheck`` 0 unknown of 89 controls, 0 broken scan chains, fit
+latency 3,282 cycles with spread 0 (12 bench runs), and the top's DEF,
+netlist and SDC unchanged by the ECO.
+
+That run is of commit 3e9d9d9. Commits 831928f and 163e3b6 change only the
+ECO's patched bench and vectors and CI (ECO tests, above).
+
 Not run
 -------
 
-``make signoff`` itself was not run. Its four sign-off runs were made one
-by one on the rebuilt layouts, as above, with ``--record`` at the base top
-and ``--release`` on the ECO, and the own checks by ``make
-check-floorplan`` and each ``make check-*`` target. The kit's extra rules
-gave no result at the top of run 008: its DRC had not ended and its LVS
-was not run. A clean clone of commit
-adb14ef ran ``.ci/run`` with an empty HOME in 117 minutes, beside the
-sign-off runs: 15 steps passed and 2 failed as listed (the unit proofs and
-the tile's mutants). No test holds a fit flagged ``non_finite``.
+The ECO's sign-off runs do not include ``+test=non_finite``. The release
+runs were not repeated on the clean checkout, whose runs took no
+``--release`` and no ``--record``.

@@ -35,7 +35,9 @@ by the flow of commit 0723156 from the RTL frozen at commit f0282ab, and
 the ECO of commit a9d2be4 on it, built again from an empty build folder at
 commit adb14ef. Sign-off figures are those of the ECO's release runs, which
 equal the base's whole runs, and the rest are the own checks on the ECO's
-layouts.
+layouts. `make signoff` on a clean checkout of commit 3e9d9d9, with an
+empty build folder and an empty HOME, built the same layouts (equal DEFs)
+and gave the same verdicts and figures, with every own check passing.
 
 | target | required | measured (run 008) | state |
 | --- | --- | --- | --- |
@@ -64,7 +66,7 @@ layouts.
 | static IR drop | 3% (2% tile, 1% top) | 0.061% (tile), 0.161% (top), supplies ideal at the pins | met |
 | power, block | reported | 547.0 mW the block (typical corner) | reported |
 | DRC, LVS, main rules | clean | 0 markers and LVS pass at both levels | met |
-| DRC, kit's extra rules | clean | drc 3 of 3 and lvs pass on the ECO's tile (`--only decks`, `extra_rules` on); at the top the front-end deck gave no marker and the back-end deck had not ended (`runs/008_release_1_3.rst`) | open at the top |
+| DRC, kit's extra rules | clean | drc 3 of 3 and lvs 9 of 9 on the ECO's tile, drc 3 of 3 (862 rules) and lvs 11 of 11 at the top with the tiles as black boxes (`--only decks`, `extra_rules` on, `runs/008_release_1_3.rst`) | met |
 | global route | no overflow | 0 at both levels | met |
 | mutation score | 26 of 30 (85%) | 25 of 30 (tile, base and ECO), 28 of 30 (top) | open at the tile |
 
@@ -119,7 +121,7 @@ with spare cells at both levels, and the ECO of commit a9d2be4 on it
 gate in the tile to a spare tie-low net and reroutes three nets; no cell is
 added, removed or moved. It is **not signed off**:
 
-- the base tile's whole run ends `SIGNOFF OPEN` (26 passed; open: mutants,
+- the base tile's whole run ends `SIGNOFF OPEN` (27 passed; open: mutants,
   goals);
 - the ECO tile's `signoff run --release` ends `SIGNOFF FAIL` (28 passed,
   frozen, equiv, rtl and record among them; failed: mutants, 25 of 30, and
@@ -130,6 +132,15 @@ added, removed or moved. It is **not signed off**:
   record among them; failed: levels, which follows the tile's release, and
   frozen and goals, which sign-off cannot judge on the top's unchanged
   layout, so they stand as `tool:` rows in `signoff/pending`).
+
+`make signoff` from a clean checkout of commit 3e9d9d9 (3 h 51 min, empty
+build folder and HOME) ran the four runs without `--release`: base tile
+`SIGNOFF OPEN` (27 passed; open: mutants, goals), base top `SIGNOFF OPEN`
+(30 passed; open: levels), ECO tile `SIGNOFF OPEN` (28 passed; open:
+mutants, goals) and ECO top `SIGNOFF OPEN` (29 passed; open: frozen,
+levels, goals), each open item on its pending row, then `make
+check-floorplan` and the ten own checks, which all passed. Its layouts'
+DEFs equal run 008's byte for byte. `signoff lock` passes.
 
 Items that stay open:
 
@@ -142,18 +153,19 @@ Items that stay open:
   `flags[1]` lay under that net's own Metal2 wire, so the net was routed
   again below Metal4 and lost one Metal4 wire and two Via3
   (`doc/design_review.rst`, E7);
-- no test holds a fit flagged `non_finite`: the reference model sets that
-  flag only when the settings hold `N` within a few steps of the largest
-  single-precision value (`lo_N` of 3e37 or more), which no bench applies.
-  The new count is checked on clamped-only, saturated-only and singular
-  fits (`make eco-bench`);
+- no locked vector holds a fit flagged `non_finite`, which the reference
+  model sets only when the settings hold `N` near the largest
+  single-precision value. The ECO's own case `non_finite` does
+  (`make eco-bench`, `+test=non_finite`), but sign-off's runs of the ECO
+  do not include it;
 - the top's `[frozen]` check: sign-off stops with "frozen.start is the
   final layout itself", because the ECO leaves the top's DEF byte for byte
   as the base's, and it cannot read the base's database. `make
   check-top-unchanged` stands in, on the DEF, netlist and SDC;
 - the ECO tile's release run counted control mutants 104 and 106 as hung,
-  at sign-off's CPU limit, on a loaded machine. The base run left 104
-  surviving, and the project counts it as a survivor;
+  at sign-off's CPU limit, on a loaded machine. The runs of `make signoff`,
+  alone on the machine, left 104 surviving and caught 106 in the base and
+  the ECO alike;
 - the control survivors 95 and 104 rest on reasoning;
 - the top's sign-off slack and static drop rest on the tiles' abstracts;
   the flat timing of the whole hierarchy is the project's own check;
