@@ -93,12 +93,13 @@ acknowledge. Control mutants are 18 of 20 with it and 17 of 20 with the
 locked bench alone, which is what a release counts, so 106 survives in the
 ECO's release run.
 
-`.ci/run` on a clean clone of commit adb14ef with an empty HOME took 117
-minutes beside the sign-off runs of run 008: 15 steps passed (the snapshot
-bench, the ECO's benches, the flow at both levels, the early checks,
-`make equiv` and the floorplan check among them) and 2 failed as listed
-(the unit proofs and the tile's mutants). The later commits add seed 3099
-to the ECO's benches, whose `make eco-bench` passes in the working build.
+`.ci/run` on a clean clone of commit 163e3b6 with an empty HOME, on a new
+machine, took 135 minutes beside a run of `make signoff`: 17 steps passed
+(the model, the snapshot bench, `make eco-bench`, sign-off's design, bench
+and coverage checks on the base and the design and bench checks on the
+ECO at both levels, synthesis, the flow and its results at both levels, the early checks,
+`make equiv`, the floorplan check and the top's mutants) and 2 failed as
+`signoff/pending` lists (the unit proofs and the tile's mutants).
 
 ![tile placement by unit](runs/mle_tile_units.png)
 
