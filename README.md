@@ -96,10 +96,11 @@ ECO's release run.
 `.ci/run` on a clean clone of commit 163e3b6 with an empty HOME, on a new
 machine, took 135 minutes beside a run of `make signoff`: 17 steps passed
 (the model, the snapshot bench, `make eco-bench`, sign-off's design, bench
-and coverage checks on the base and the design and bench checks on the
-ECO at both levels, synthesis, the flow and its results at both levels, the early checks,
-`make equiv`, the floorplan check and the top's mutants) and 2 failed as
-`signoff/pending` lists (the unit proofs and the tile's mutants).
+and coverage checks on the base and the design and bench checks on the ECO
+at both levels, synthesis, the flow and its results at both levels, the
+early checks, `make equiv`, the floorplan check and the top's mutants) and
+2 failed as `signoff/pending` lists (the unit proofs and the tile's
+mutants).
 
 ![tile placement by unit](runs/mle_tile_units.png)
 
