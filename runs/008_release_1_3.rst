@@ -355,6 +355,20 @@ netlist and SDC unchanged by the ECO.
 That run is of commit 3e9d9d9. Commits 831928f and 163e3b6 change only the
 ECO's patched bench and vectors and CI (ECO tests, above).
 
+The machine was then replaced, and on 2026-12-24 ``make signoff`` ran again
+in the repository at commit 163e3b6 on the new machine, from an empty build
+folder and an empty HOME, beside that commit's CI (4 h 18 min, exit status
+0). It gave the same four verdict lines, the same open items and the same
+figures as above (tile setup 0 ns and hold +0.105 ns, 126.67 mW; top setup
++0.931 ns and hold +0.129 ns, 546.99 mW; fit latency 3,282 cycles with
+spread 0), and ``make check-floorplan`` and the ten own checks passed with
+the figures above. The tile's mutants were again 25 of 30, with the
+prover's commands under ``prlimit --cpu=20`` and ``--cpu=24``, and the
+ECO top's ``frozen`` check and ``nets_rerouted`` goal stopped as before,
+so both ``tool:`` rows stand. The DEFs of the earlier machine were lost
+with it, so this run's layouts were compared with run 008's by the
+``record`` check (18 of 18 in each run) and not byte for byte.
+
 Not run
 -------
 

@@ -142,7 +142,11 @@ build folder and HOME) ran the four runs without `--release`: base tile
 mutants, goals) and ECO top `SIGNOFF OPEN` (29 passed; open: frozen,
 levels, goals), each open item on its pending row, then `make
 check-floorplan` and the ten own checks, which all passed. Its layouts'
-DEFs equal run 008's byte for byte. `signoff lock` passes.
+DEFs equal run 008's byte for byte. `signoff lock` passes. On a new machine
+`make signoff` ran again at commit 163e3b6 from an empty build folder and
+HOME (4 h 18 min, beside CI) and gave the same verdicts, figures and open
+items, with the `record` check 18 of 18 in each run and every own check
+passing.
 
 Items that stay open:
 
