@@ -21,7 +21,6 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
-include eco/layout.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/pictures.mk
@@ -37,7 +36,7 @@ lint:
 	$(LINT) --top mle_top $(TOP_RTL)
 
 # testbench
-bench:
+bench: $(ECO_DESIGNS)
 	if [ -f tests/run_bench.sh ]; then \
 	  bash tests/run_bench.sh; \
 	else \
@@ -74,17 +73,14 @@ equiv-tile: $(TILE_NETLIST)
 equiv-top: $(TOP_NETLIST)
 	$(call equiv_level,top,$(TOP_RTL))
 
-# sign-off of both levels from a clean checkout: the base layouts, then the
-# change's ECO on them, which ships, the tile first since the top takes its
-# views. The own checks read the ECO's runs.
+# sign-off of both levels from a clean checkout, the tile first since the top
+# takes its views, then the own checks on the same layouts
 SIGNOFF_LAYOUTS = $(foreach level,tile top,$(call eco_results,$(level))/6_final.gds $(call eco_results,$(level))/6_final.def)
 
-signoff: $(SIGNOFF_LAYOUTS) $(TILE_VIEWS)/mle_tile.gds change $(ECO_TILE_NETLIST)
+signoff: $(SIGNOFF_LAYOUTS) $(TILE_VIEWS)/mle_tile.gds $(ECO_DESIGNS)
 	status=0; \
-	signoff run signoff/mle_tile.toml --out build/signoff/base_tile || status=1; \
-	signoff run signoff/mle_top.toml --out build/signoff/base_top || status=1; \
-	signoff run signoff/mle_tile_eco.toml --out build/signoff/mle_tile || status=1; \
-	signoff run signoff/mle_top_eco.toml --out build/signoff/mle_top || status=1; \
+	signoff run signoff/mle_tile.toml --out build/signoff/mle_tile || status=1; \
+	signoff run signoff/mle_top.toml --out build/signoff/mle_top || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

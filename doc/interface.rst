@@ -265,12 +265,10 @@ address    name          type  contents
 0x3F       scratch       RW    no effect
 =========  ============  ====  ================================================
 
-This count of ``fits_flagged`` comes with the ECO given in the
-specification under Engineering change orders. Release 1.2 counts every fit
-with any flag set. The ECO leaves out fits flagged only ``saturated`` or
-``clamped``, because software reads the register as the count of fits that
-gave no usable result. Such a fit is still delivered with its flags, and it
-counts in ``fits_done`` alone.
+``fits_flagged`` leaves out fits flagged only ``saturated`` or ``clamped``,
+because software reads the register as the count of fits that gave no
+usable result. Such a fit is still delivered with its flags, and it counts
+in ``fits_done`` alone.
 
 The settings reset to the defaults of the specification on ``ring_rst_n``.
 

@@ -798,106 +798,66 @@ power                       the spares' leakage and the clock pins of the
 Engineering change orders
 -------------------------
 
-A change of function after the freeze is made as an engineering change
+A change of function after the freeze can be made as an engineering change
 order (ECO) on the frozen layouts. Both levels are built with their spare
 cells from the frozen RTL and scripts. The final routed database of each
-level, after the flow's timing-repair stage on the routed layout (the
-stage that the flow names ``eco``), is the ECO's base, and ``make``
-rebuilds it.
-
-``eco/`` holds the change as unified diffs of the RTL, of the model where it
-holds the rule, and of the testbenches, with any new vectors. ``make``
-applies them to a copy under ``build/eco/src``, whose design files the
-ECO's sign-off configurations name. The repository's ``rtl/``, ``tb/``,
-``tests/`` and ``model/`` never change for an ECO.
+level, after the flow's timing-repair stage on the routed layout (the stage
+that the flow names ``eco``), is the ECO's base, and ``make`` rebuilds it.
 
 The patched RTL is synthesized with the same script, and that netlist is the
-ECO's reference for equivalence. A script on the base's final routed tile
+ECO's reference for equivalence. A script on the base's final routed
 database derives the change in the base's own cells. It finds the fan-in
 cones of the changed registers, which keep their names, and applies the
 change there. Spare gates are taken from the nearest cluster when a change
 needs new logic. A gate that a change leaves without a load gets its inputs
-tied off, because a metal-only change removes no cell.
-
-The change of ``fits_flagged`` (register 0x13 in ``interface.rst``) is of
-this kind. The counter's increment reads a four-input NOR of the four flag
-registers (``u_formatter.flags[3:0]``), and the new function is the same gate
-with ``flags[1]`` and ``flags[3]`` held at 0. Each pin in the counter's cone
-that reads ``flags[1]`` or ``flags[3]``, on a cell whose fan-out lies
-entirely in that cone, is re-tied to the nearest cluster's tie-low net. No
-gate is added or removed.
-
-The nets that lose a pin keep their wires, and only the branch that served
-the freed pin is cut back to the junction where it meets the rest of the
-net (``eco/trim_wires.py``). Where the freed pin was reached from the middle
-of a Metal2 wire that runs on to other pins, the wire shuts the pin in, and
-that net is routed again. The tie-low net is routed again from its tie cell.
-While these nets are routed every other net is held as fixed shapes, and the
-router keeps to Metal2 and Metal3, so that no other wire moves.
+tied off, because a metal-only change removes no cell. The nets that lose a
+pin keep their wires, and only the branch that served the freed pin is cut
+back to the junction where it meets the rest of the net. While the changed
+nets are routed every other net is held as fixed shapes.
 
 The masks that an ECO may change are Metal1 to Metal4 with Via1 to Via3.
-Metal1 changes through the pads of the vias that land on the re-tied pins
-and leave the freed ones, Via1 to Metal3 carry the new and trimmed wires,
-and Via3 and Metal4 change where a net routed again had wire on Metal4,
-which it loses. The power grid's masks (Via4 to TopMetal2) and every base
-layer are held. The tile's ``[frozen]`` table lists the held masks as its
-``layers``, and the run record gives the masks that actually changed.
-
-``signoff/mle_tile_eco.toml`` and ``signoff/mle_top_eco.toml`` include the
-same locked limits as the base. Each names the patched copy's design, the
-resynthesized netlist as ``files.synth`` and the ECO's layout. Each
-``[frozen]`` table starts from the final DEF of the base at its level and
-keeps the following. The top's table holds every mask. Both configurations
-keep the base's names (``mle_tile`` and ``mle_top``), so that the base's
-pending rows and recorded figures stand for them too.
-
-=====  ========================================================================
-level  kept
-=====  ========================================================================
-tile   base_layers, placement, clock_tree, pins, pin_order, outline
-top    netlist, placement, base_layers, clock_tree, pins, pin_order, outline
-=====  ========================================================================
-
-The tile's ECO has the following goals of its own. The limit on rerouted
-nets is twice the estimate of three nets (``flags[1]``, ``flags[3]`` and the
-cluster's tie-low net).
-
-================  =======
-figure            at most
-================  =======
-cells_added       0
-cells_moved       0
-nets_rerouted     6
-================  =======
-
-The top takes the changed tile. The tile's outline and pins do not change,
-so its LEF stays as it is, and its GDS and timing views are written again
-from the ECO's database. The top's own layout does not change, as its
-``[frozen]`` table shows, and the top's GDS is merged again with the changed
-tile's.
-
-The tile's ECO also carries the base's area and power goals and its
-snapshot runs, with the patched snapshot bench. The ECO must meet every
-target of the base under the same limits. Its run
+The power grid's masks (Via4 to TopMetal2) and every base layer are held.
+An ECO's sign-off configuration keeps the base's name, includes the same
+locked limits, and holds a ``[frozen]`` table that starts from the base's
+final DEF at its level and lists the held masks as its ``layers``. Its run
 record gives the nets rerouted, the spare and tie cells used, the masks
-changed, and the setup and hold slack at the slow and fast corners and the
-static drop, each before and after.
+changed, and the setup and hold slack and the static drop, each before and
+after.
 
-The change's tests (``make eco-bench``) run the patched top bench in the
-locked run ``+test=degenerate +seed=3``, which holds clamped-only, singular,
-and singular and clamped fits, and the patched snapshot bench in seeds 1, 9
-and 3099, which hold fits flagged clamped alone, saturated and clamped, and
-saturated alone. No locked vector holds a fit flagged ``non_finite``, so the
-ECO adds the case ``non_finite``, which ``eco/non_finite_case.py`` writes
-into the copy's vectors from the reference model, and a run of the patched
-top bench that applies it (``+test=non_finite``). Its settings hold
-``lo_N`` and ``hi_N`` both at the largest finite value, and of its eight
-windows of random pixels the first four give each tile a fit flagged
-``non_finite``, ``saturated`` and ``clamped``, and the last four a fit
-flagged ``saturated`` and ``clamped``, which the new count leaves out. The
-patched RTL must pass every run. The frozen RTL must fail each one on
-``fits_flagged`` alone, and the patched RTL with ``non_finite`` left out of
-the count must fail the run ``non_finite`` on ``fits_flagged`` alone.
+``eco/`` keeps the scripts of the metal-only change of ``fits_flagged``
+(``retie_plan.tcl``, ``trim_wires.py``, ``route.tcl``, ``layout.mk`` and
+``rtl.patch``). The change is now part of the RTL, so they are outside the
+build and apply only to the sources of commit 163e3b6.
+
+Testbench copy
+--------------
+
+The locked top and snapshot testbenches count every flagged fit in
+``fits_flagged``, while the RTL counts fits flagged ``singular`` or
+``non_finite`` alone. ``make eco-src`` writes a copy of ``rtl/``, ``tb/``,
+``tests/``, ``model/`` and ``designs/`` under ``build/eco/src`` and applies
+``eco/bench.patch`` to the copy's testbenches. The copy's design files name
+the copy's files, and the sign-off configurations and ``make bench`` run the
+copy.
+
+No locked vector holds a fit flagged ``non_finite``, so
+``eco/non_finite_case.py`` writes the case ``non_finite`` into the copy's
+vectors from the reference model, and the copy's design files add the run
+``+test=non_finite``. Its settings hold ``lo_N`` and ``hi_N`` both at the
+largest finite value, and of its eight windows of random pixels the first
+four give each tile a fit flagged ``non_finite``, ``saturated`` and
+``clamped``, and the last four a fit flagged ``saturated`` and
+``clamped``, which the count leaves out.
+
+``make eco-bench`` runs the patched top bench in the locked run
+``+test=degenerate +seed=3``, which holds clamped-only, singular, and
+singular and clamped fits, and in ``+test=non_finite``, and the patched
+snapshot bench in seeds 1, 9 and 3099, which hold fits flagged clamped
+alone, saturated and clamped, and saturated alone. The RTL must pass every
+run. The RTL with the former count of every flagged fit
+(``eco/rtl.patch`` reversed) must fail each one on ``fits_flagged`` alone,
+and the RTL with ``non_finite`` left out of the count must fail the run
+``non_finite`` on ``fits_flagged`` alone.
 
 RTL freeze
 ----------

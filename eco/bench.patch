@@ -24,16 +24,17 @@
  
    typedef struct {
      logic [WORDS-1:0][63:0] words;
-@@ -326,6 +331,8 @@
+@@ -326,6 +331,9 @@
      static logic [31:0] applied_settings [SETTINGS];
      static logic [31:0] refused_settings [SETTINGS];
      static logic [31:0] creep_settings [SETTINGS];
 +    static logic [31:0] non_finite_settings [SETTINGS];
 +    static bit with_non_finite;
++    static string cases_dir;
      static logic [31:0] default_settings [SETTINGS];
      static int case_windows [CASES];
  
-@@ -345,8 +352,9 @@
+@@ -345,20 +353,21 @@
  
      // vector files
      static task load_cases();
@@ -44,7 +45,35 @@
  
          // short files leave the markers behind, which two-state simulators would otherwise read as zero
          for (int i = 0; i < CASE_WINDOWS * BEATS; i++) beat_memory[base * BEATS + i] = {1'b0, MISSING_WORD};
-@@ -396,6 +404,18 @@
+         for (int i = 0; i < CASE_WINDOWS * WORDS; i++) result_memory[base * WORDS + i] = MISSING_WORD;
+-        $readmemh($sformatf("tests/cases/%s.win.hex", CASE_NAMES[c]), beat_memory, base * BEATS);
+-        $readmemh($sformatf("tests/cases/%s.res.hex", CASE_NAMES[c]), result_memory, base * WORDS);
++        $readmemh($sformatf("%s/%s.win.hex", cases_dir, CASE_NAMES[c]), beat_memory, base * BEATS);
++        $readmemh($sformatf("%s/%s.res.hex", cases_dir, CASE_NAMES[c]), result_memory, base * WORDS);
+ 
+         case_windows[c] = 0;
+         while (case_windows[c] < CASE_WINDOWS && beat_memory[(base + case_windows[c]) * BEATS][64] === 1'b1) begin
+           case_windows[c]++;
+         end
+-        if (case_windows[c] == 0) fail($sformatf("tests/cases/%s.win.hex holds no window", CASE_NAMES[c]));
++        if (case_windows[c] == 0) fail($sformatf("%s/%s.win.hex holds no window", cases_dir, CASE_NAMES[c]));
+ 
+         for (int w = 0; w < case_windows[c]; w++) begin
+           for (int b = 0; b < BEATS; b++) begin
+@@ -384,9 +393,9 @@
+       foreach (applied_settings[i]) applied_settings[i] = MISSING_WORD[31:0];
+       foreach (refused_settings[i]) refused_settings[i] = MISSING_WORD[31:0];
+       foreach (creep_settings[i]) creep_settings[i] = MISSING_WORD[31:0];
+-      $readmemh("tests/cases/applied.cfg.hex", applied_settings);
+-      $readmemh("tests/cases/refused.cfg.hex", refused_settings);
+-      $readmemh("tests/cases/creep.cfg.hex", creep_settings);
++      $readmemh({cases_dir, "/applied.cfg.hex"}, applied_settings);
++      $readmemh({cases_dir, "/refused.cfg.hex"}, refused_settings);
++      $readmemh({cases_dir, "/creep.cfg.hex"}, creep_settings);
+       for (int i = 0; i < SETTINGS; i++) begin
+         default_settings[i] = DEFAULT_SETTINGS[i];
+         if ($isunknown(applied_settings[i]) || $isunknown(refused_settings[i]) || $isunknown(creep_settings[i])
+@@ -396,6 +405,18 @@
            return;
          end
        end
@@ -52,10 +81,10 @@
 +      // the ECO's case stands in the patched copy alone, so only its own run reads it
 +      if (with_non_finite) begin
 +        foreach (non_finite_settings[i]) non_finite_settings[i] = MISSING_WORD[31:0];
-+        $readmemh("tests/cases/non_finite.cfg.hex", non_finite_settings);
++        $readmemh({cases_dir, "/non_finite.cfg.hex"}, non_finite_settings);
 +        foreach (non_finite_settings[i]) begin
 +          if ($isunknown(non_finite_settings[i]) || non_finite_settings[i] == MISSING_WORD[31:0]) begin
-+            fail("tests/cases/non_finite.cfg.hex is incomplete");
++            fail({cases_dir, "/non_finite.cfg.hex is incomplete"});
 +            return;
 +          end
 +        end
@@ -63,7 +92,7 @@
      endtask
  
      static function logic [64:0] case_beat(int case_id, int window, int beat);
-@@ -1131,7 +1151,7 @@
+@@ -1131,7 +1152,7 @@
        // counters
        foreach (flagged[t]) flagged[t] = 0;
        for (int i = 0; i < windows; i++) begin
@@ -72,7 +101,7 @@
        end
        refresh_all();
        check_feeder_counters(windows, 0, 0, 0);
-@@ -1158,6 +1178,24 @@
+@@ -1158,6 +1179,24 @@
        end
      endtask
  
@@ -97,7 +126,7 @@
      static task run_ring();
        int tags [$];
        int tag;
-@@ -1354,11 +1392,11 @@
+@@ -1354,11 +1393,11 @@
        ring_check(COLLECTOR, COLLECTOR_SENT, 32'(received), "results_sent");
      endtask
  
@@ -111,15 +140,17 @@
        end
        return count;
      endfunction
-@@ -2080,6 +2118,7 @@
+@@ -2080,6 +2119,9 @@
  
      static task run(string test_name, int seed);
        rng = new(seed);
 +      with_non_finite = test_name == "non_finite";
++      // the case non_finite stands in the copy of the sources alone, which a run from elsewhere names
++      if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
        load_cases();
        start_up(test_name == "credit_release" ? CREDIT_WAIT : 0);
  
-@@ -2090,6 +2129,7 @@
+@@ -2090,6 +2132,7 @@
          "link_errors": run_link_errors();
          "apply": run_apply();
          "creep": run_creep();

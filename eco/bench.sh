@@ -14,10 +14,10 @@ mkdir -p "$build"
 # clamped (9) and one flagged saturated alone (3099)
 
 # The snapshot windows come from the simulator's $urandom, so another simulator
-# version can move them. The runs on the frozen RTL show that each seed still
-# tells the two rules apart.
+# version can move them. The runs on the RTL with the former count show that
+# each seed still tells the two rules apart.
 locked_run="+test=degenerate +seed=3"
-# the ECO's own run, whose vectors eco/non_finite_case.py writes into the
+# the copy's own run, whose vectors eco/non_finite_case.py writes into the
 # copy: a fit flagged non_finite for each tile, and one flagged saturated and
 # clamped
 patched_run="+test=non_finite"
@@ -127,7 +127,7 @@ run_name() {
   echo "$1" | sed 's/^+//; s/ +/,/g; s/=/_/g'
 }
 
-# top bench on the patched RTL, in each run
+# top bench on the RTL, in each run
 top_list "$copy" > "$build/top_eco.f"
 if build_top top_eco; then
   for run in "$locked_run" "$patched_run"; do
@@ -136,9 +136,9 @@ if build_top top_eco; then
     run_bench top_eco "top_eco_$(run_name "$run")" $run
     status=$?
     if passed "$log" $status; then
-      echo "PASS top bench on the patched RTL, $run: $(grep -E '^[0-9]+ fits checked' "$log")"
+      echo "PASS top bench on the RTL, $run: $(grep -E '^[0-9]+ fits checked' "$log")"
     else
-      echo "FAIL top bench on the patched RTL, $run, see $log"
+      echo "FAIL top bench on the RTL, $run, see $log"
       grep -m 5 '^ERROR\|%Error' "$log" | sed 's/^/    /'
       failed=1
     fi
@@ -165,15 +165,24 @@ fails_on_flagged() {
   fi
 }
 
-# the same bench on the frozen RTL, whose count of every flagged fit must show
-top_list . > "$build/top_frozen.f"
+# the same bench on the RTL with the former count of every flagged fit, which
+# must show
+former=$build/former
+rm -rf "$former"
+mkdir -p "$former"
+cp -r rtl "$former/"
+if ! patch -d "$former" -p1 -R --batch --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch > /dev/null; then
+  echo "FAIL eco/rtl.patch does not reverse on the RTL"
+  exit 1
+fi
+top_list . | sed "s|^rtl/|$former/rtl/|" > "$build/top_frozen.f"
 if build_top top_frozen; then
   for run in "$locked_run" "$patched_run"; do
-    fails_on_flagged top_frozen "$run" "the frozen RTL"
+    fails_on_flagged top_frozen "$run" "the former count"
   done
 fi
 
-# the patched RTL with non_finite left out of the count, which the ECO's run
+# the RTL with non_finite left out of the count, which the ECO's run
 # must catch
 bad=$build/non_finite_dropped
 mkdir -p "$bad"
@@ -185,22 +194,22 @@ if cmp -s "$copy/rtl/mle_formatter.sv" "$bad/mle_formatter.sv"; then
 else
   sed "s|^$copy/rtl/mle_formatter.sv\$|$bad/mle_formatter.sv|" "$build/top_eco.f" > "$build/top_dropped.f"
   if build_top top_dropped; then
-    fails_on_flagged top_dropped "$patched_run" "the patched RTL without non_finite in the count"
+    fails_on_flagged top_dropped "$patched_run" "the RTL without non_finite in the count"
   fi
 fi
 
-# snapshot bench on the patched RTL, then on the frozen RTL, where it must fail
+# snapshot bench on the RTL, then on the former count, where it must fail
 snapshot_list "$copy" > "$build/snapshot_eco.f"
-snapshot_list . > "$build/snapshot_frozen.f"
+snapshot_list . | sed "s|^rtl/|$former/rtl/|" > "$build/snapshot_frozen.f"
 if build_snapshot snapshot_eco; then
   for seed in $snapshot_seeds; do
     log=$build/snapshot_eco_seed_$seed.log
     run_bench snapshot_eco "snapshot_eco_seed_$seed" "+seed=$seed"
     status=$?
     if passed "$log" $status; then
-      echo "PASS snapshot bench on the patched RTL, +seed=$seed: $(grep -E '^[0-9]+ refreshes' "$log")"
+      echo "PASS snapshot bench on the RTL, +seed=$seed: $(grep -E '^[0-9]+ refreshes' "$log")"
     else
-      echo "FAIL snapshot bench on the patched RTL, +seed=$seed: $(verdict "$log"), see $log"
+      echo "FAIL snapshot bench on the RTL, +seed=$seed: $(verdict "$log"), see $log"
       failed=1
     fi
   done
@@ -211,14 +220,14 @@ if build_snapshot snapshot_frozen; then
     run_bench snapshot_frozen "snapshot_frozen_seed_$seed" "+seed=$seed"
     status=$?
     if passed "$log" $status; then
-      echo "FAIL snapshot bench on the frozen RTL, +seed=$seed: passed, so the seed does not tell the two rules apart"
+      echo "FAIL snapshot bench on the former count, +seed=$seed: passed, so the seed does not tell the two rules apart"
       failed=1
     elif ! failed_cleanly "$log" $status || ! flagged_misses_only "$log"; then
-      echo "FAIL snapshot bench on the frozen RTL, +seed=$seed: failed for another reason than fits_flagged, see $log"
+      echo "FAIL snapshot bench on the former count, +seed=$seed: failed for another reason than fits_flagged, see $log"
       grep -m 5 '^miss at\|%Error' "$log" | sed 's/^/    /'
       failed=1
     else
-      echo "PASS snapshot bench on the frozen RTL, +seed=$seed: failed with $(grep -c '^miss at' "$log") fits_flagged mismatches"
+      echo "PASS snapshot bench on the former count, +seed=$seed: failed with $(grep -c '^miss at' "$log") fits_flagged mismatches"
     fi
   done
 fi

@@ -64,3 +64,19 @@ $(call change_results,top)/6_final.gds: $(call change_results,top)/6_final.odb $
 change-tile: $(call change_results,tile)/6_final.gds $(call change_results,tile)/6_final.def $(CHANGE_TILE_ABSTRACT)
 change-top: $(call change_results,top)/6_final.gds $(call change_results,top)/6_final.def
 change: change-tile change-top
+
+# The ECO leaves the top's own layout as the base's. Sign-off's frozen check
+# refuses a start equal to the final layout, so the files are compared here.
+CHECK_TOP_BASE ?= $(call eco_results,top)
+CHECK_TOP_CHANGED ?= $(call change_results,top)
+
+check-top-unchanged:
+	status=0; \
+	for file in def v sdc; do \
+	  if cmp -s $(CHECK_TOP_BASE)/$(CHECK_STAGE).$$file $(CHECK_TOP_CHANGED)/$(CHECK_STAGE).$$file; then \
+	    echo "top $(CHECK_STAGE).$$file: unchanged"; \
+	  else \
+	    echo "top $(CHECK_STAGE).$$file: differs from $(CHECK_TOP_BASE) or missing"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -1,5 +1,5 @@
-# layout pictures for the documents: the placement of the base, the routed
-# layouts after the ECO
+# layout pictures for the documents: the tile's placement and the routed
+# layouts
 PICTURES = build/pictures
 PICTURE_SCRIPTS = flow/common/pictures
 PICTURE_THREADS ?= 4
@@ -13,14 +13,14 @@ picture_run = mkdir -p $(PICTURES) && \
 
 PICTURE_COMMON = $(PICTURE_SCRIPTS)/draw.tcl $(PICTURE_SCRIPTS)/palette.py
 
-$(PICTURES)/mle_tile_routed.png: $(call change_results,tile)/6_final.def $(PICTURE_SCRIPTS)/tile_routed.tcl $(PICTURE_COMMON)
+$(PICTURES)/mle_tile_routed.png: $(call eco_results,tile)/6_final.def $(PICTURE_SCRIPTS)/tile_routed.tcl $(PICTURE_COMMON)
 	$(call picture_run,tile_routed.tcl,$(PLATFORM_LEFS),$<,1600)
 
 $(PICTURES)/mle_tile_units.png: $(call flow_results,tile)/3_place.def $(PICTURE_SCRIPTS)/tile_units.tcl $(PICTURE_COMMON)
 	$(call picture_run,tile_units.tcl,$(PLATFORM_LEFS),$<,1200)
 
-$(PICTURES)/mle_top_west.png: $(call change_results,top)/6_final.def $(PICTURE_SCRIPTS)/top_west.tcl $(PICTURE_COMMON)
-	$(call picture_run,top_west.tcl,$(PLATFORM_LEFS) $(SRAM_LEF) $(CHANGE_TILE_VIEWS)/mle_tile.lef,$<,1000)
+$(PICTURES)/mle_top_west.png: $(call eco_results,top)/6_final.def $(PICTURE_SCRIPTS)/top_west.tcl $(PICTURE_COMMON)
+	$(call picture_run,top_west.tcl,$(PLATFORM_LEFS) $(SRAM_LEF) $(TILE_VIEWS)/mle_tile.lef,$<,1000)
 
 .PHONY: pictures picture-tile-routed picture-tile-units picture-top-west
 picture-tile-routed: $(PICTURES)/mle_tile_routed.png

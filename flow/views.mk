@@ -99,18 +99,10 @@ views_check = $(PYTHON) scripts/views_check.py --views $(VIEWS_BUILD) --tile-mac
 	--tile-results $(VIEWS_TILE_RESULTS) --top-results $(VIEWS_TOP_RESULTS) \
 	--work $(VIEWS_WORK)/readback --report $(VIEWS_REPORTS)/readback.txt --threads $(VIEWS_THREADS)
 
-# hand-off views of the layouts that ship, after the change's ECO, from an
-# inner call that points every view rule at them
+# hand-off views of the layouts that ship, after the repair stage, and their read-back
 .PHONY: views views-check
-ifndef VIEWS_INNER
-views:
-	$(MAKE) --no-print-directory VIEWS_INNER=1 CHANGE_VIEWS_INNER=1 VIEWS_BUILD=$(ECO_BUILD)/views \
-		VIEWS_TILE_RESULTS=$(call change_results,tile) VIEWS_TOP_RESULTS=$(call change_results,top) \
-		VIEWS_TILE_MACRO=$(ECO_BUILD)/views/mle_tile views
-else
 views: views-tile views-top
 	$(views_check)
-endif
 
 views-check:
 	$(views_check)

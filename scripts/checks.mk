@@ -5,10 +5,10 @@
 PYTHON ?= python3
 CHECK_BUILD ?= build/checks
 
-# the layouts that ship, after the change's ECO
-CHECK_TILE ?= $(call change_results,tile)
-CHECK_TOP ?= $(call change_results,top)
-CHECK_TILE_LEF ?= $(CHANGE_TILE_VIEWS)/mle_tile.lef
+# the layouts that ship, after the repair stage
+CHECK_TILE ?= $(call eco_results,tile)
+CHECK_TOP ?= $(call eco_results,top)
+CHECK_TILE_LEF ?= $(TILE_VIEWS)/mle_tile.lef
 CHECK_STAGE ?= 6_final
 
 # netlists and parasitics from the sign-off runs of both levels
@@ -24,7 +24,7 @@ export FLAT_SDC ?= constraints/mle_top_func.sdc
 # workload run of the testbench
 FIT_LATENCY_LOG ?= build/bench/logs/verilator_test_workload.log
 
-CHECKS = pin-offset flat-timing clock-skew utilization channel-width hold-buffers xcheck scan fit-latency top-unchanged
+CHECKS = pin-offset flat-timing clock-skew utilization channel-width hold-buffers xcheck scan fit-latency
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
@@ -67,21 +67,6 @@ check-hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py --def tile=$(CHECK_TILE)/$(CHECK_STAGE).def \
 		--def top=$(CHECK_TOP)/$(CHECK_STAGE).def --lef $(CHECK_TILE_LEF)
 
-# The ECO leaves the top's own layout as the base's. Sign-off's frozen check
-# refuses a start equal to the final layout, so the files are compared here.
-CHECK_TOP_BASE ?= $(call eco_results,top)
-
-check-top-unchanged:
-	status=0; \
-	for file in def v sdc; do \
-	  if cmp -s $(CHECK_TOP_BASE)/$(CHECK_STAGE).$$file $(CHECK_TOP)/$(CHECK_STAGE).$$file; then \
-	    echo "top $(CHECK_STAGE).$$file: unchanged"; \
-	  else \
-	    echo "top $(CHECK_STAGE).$$file: differs from $(CHECK_TOP_BASE) or missing"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
-
 check-xcheck:
 	tests/xcheck/run.sh
 
@@ -96,7 +81,7 @@ check-scan:
 
 # the workload's log comes from the testbench in Verilator, which a clean
 # checkout has not run yet
-check-fit-latency:
+check-fit-latency: $(ECO_DESIGNS)
 	BENCH_ONLY=verilator bash tests/run_bench.sh
 	$(PYTHON) scripts/fit_latency.py $(FIT_LATENCY_LOG)
 
