@@ -57,17 +57,3 @@ equiv-release:
 	  [ $$result -eq 0 ] || status=1; \
 	done; \
 	exit $$status
-
-# synthesis of the ECO's patched tile RTL, by the tile's own script, as the
-# reference of the ECO's layout
-ECO_TILE_NETLIST = build/eco/synth/mle_tile/mle_tile.v
-ECO_TILE_RTL = $(addprefix build/eco/src/,$(TILE_RTL))
-
-$(eval $(call content_stamp,synth_eco_tile,tools/synth_tile.tcl constraints/mle_tile_func.sdc eco/rtl.patch $(TILE_RTL)))
-
-$(ECO_TILE_NETLIST): $(call stamp,synth_eco_tile) build/eco/src/designs/mle_tile.json
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(GATESYN) --run-record $(@D)/run.json tools/synth_tile.tcl $(@D) $(ECO_TILE_RTL) > $(@D)/synth.log 2>&1 \
-	  || { tail -n 40 $(@D)/synth.log; exit 1; }
-	grep -E '^(Note: \[FLOW-040\]|cells|registers|area|worst slack)' $(@D)/synth.log
