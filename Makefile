@@ -26,7 +26,7 @@ include flow/views.mk
 include flow/pictures.mk
 include tests/formal/formal.mk
 
-.PHONY: synth lint bench snapshot model equiv equiv-tile equiv-top signoff ci
+.PHONY: synth lint bench snapshot snapshot-reset model equiv equiv-tile equiv-top signoff ci
 
 # synthesis
 synth: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -47,6 +47,12 @@ bench: $(ECO_DESIGNS)
 # request's fall, which must fail
 snapshot:
 	bash tests/snapshot/run.sh +seed=1 "+seed=2 +windows=24" "+seed=3 +windows=24" "+seed=5 +windows=24"
+
+# the snapshot registers of the tile, the feeder and the collector held while
+# the ring side may take them, with a compute reset at each cycle of a
+# handshake, then on two copies with the former loads, which must fail
+snapshot-reset:
+	bash tests/unit/snapshot/run.sh
 
 # reference model: its own checks, and the committed vectors against a fresh run
 model:

@@ -54,7 +54,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
 # The apply handshake passes settings, snapshots, request and acknowledge between the two asynchronous
-# clocks through two-stage synchronizers. Bound every such path to one compute period and drop its hold check.
+# clocks, and the defaults flag crosses as a level, each through a two-stage synchronizer or qualified by one.
+# Bound every such path to one compute period and drop its hold check.
 set_max_delay -ignore_clock_latency 6.45 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 6.45 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -47,7 +47,7 @@ module mle_feeder_regs (
   logic        idle_flag;
   logic        empty_flag;
   logic        acknowledge;
-  logic        complete;
+  logic        snapshot;
   logic [31:0] snap_received;
   logic [31:0] snap_dropped;
   logic [31:0] snap_cut;
@@ -137,7 +137,8 @@ module mle_feeder_regs (
     .req        (request),
     .busy       (busy),
     .load       (),
-    .finish     (finish)
+    .finish     (finish),
+    .ended      ()
   );
 
   mle_handshake_compute u_handshake_compute (
@@ -148,13 +149,14 @@ module mle_feeder_regs (
     .ack       (acknowledge),
     .pending   (),
     .stale     (),
-    .complete  (complete)
+    .complete  (),
+    .snapshot  (snapshot)
   );
 
   // The snapshot registers have no reset, so that a compute reset cannot
   // change them while the ring side copies them.
   always_ff @(posedge clk) begin
-    if (complete) begin
+    if (snapshot) begin
       snap_received <= windows_received;
       snap_dropped <= windows_dropped;
       snap_cut <= windows_cut;

@@ -6,7 +6,8 @@ module mle_handshake_compute (
   output logic ack,
   output logic pending,
   output logic stale,
-  output logic complete
+  output logic complete,
+  output logic snapshot
 );
 
   logic       req_sync;
@@ -39,6 +40,11 @@ module mle_handshake_compute (
 
   assign pending = req_sync & ~ack;
   assign complete = pending & grant;
+
+  // A stale request may have been acknowledged before the reset, so the ring
+  // side can be taking the snapshots now. Only a request seen after the reset
+  // loads them.
+  assign snapshot = complete & ~stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -6,7 +6,8 @@ module mle_handshake_ring (
   output logic req,
   output logic busy,
   output logic load,
-  output logic finish
+  output logic finish,
+  output logic ended
 );
 
   logic ack_sync;
@@ -21,6 +22,7 @@ module mle_handshake_ring (
   // a start while busy is dropped
   assign load = start & ~busy;
   assign finish = req & ack_sync;
+  assign ended = busy & ~req & ~ack_sync;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -32,7 +34,7 @@ module mle_handshake_ring (
         busy <= 1'b1;
       end else if (finish) begin
         req <= 1'b0;
-      end else if (busy && !req && !ack_sync) begin
+      end else if (ended) begin
         busy <= 1'b0;
       end
     end

@@ -38,6 +38,9 @@ module mle_tile_settings (
   logic                busy;
   logic                load;
   logic                finish;
+  logic                ended;
+  logic                defaults_level;
+  logic                stale_level;
   logic                done;
   logic                refused;
   logic                defaults;
@@ -54,6 +57,7 @@ module mle_tile_settings (
   logic                stale;
   logic                grant;
   logic                complete;
+  logic                snapshot;
   logic                held_valid;
   logic                copy;
   logic [WORDS*32-1:0] applied_stored;
@@ -64,7 +68,6 @@ module mle_tile_settings (
   // held for the ring side
   logic                snapshot_done;
   logic                snapshot_refused;
-  logic                snapshot_defaults;
   logic [31:0]         snapshot_done_count;
   logic [31:0]         snapshot_flagged_count;
 
@@ -147,7 +150,8 @@ module mle_tile_settings (
     .req        (ring_request),
     .busy       (busy),
     .load       (load),
-    .finish     (finish)
+    .finish     (finish),
+    .ended      (ended)
   );
 
   mle_handshake_compute u_handshake_compute (
@@ -158,7 +162,8 @@ module mle_tile_settings (
     .ack       (acknowledge),
     .pending   (),
     .stale     (stale),
-    .complete  (complete)
+    .complete  (complete),
+    .snapshot  (snapshot)
   );
 
   // the hold registers have no reset, so that neither reset can change a
@@ -209,18 +214,45 @@ module mle_tile_settings (
     if (!ring_rst_n) begin
       done <= 1'b0;
       refused <= 1'b0;
-      defaults <= 1'b0;
       fits_done <= '0;
       fits_flagged <= '0;
     end else if (load) begin
       done <= 1'b0;
       refused <= 1'b0;
     end else if (finish) begin
-      done <= snapshot_done;
-      refused <= snapshot_refused;
-      defaults <= snapshot_defaults;
+      done <= stale_level ? ~hold_apply : snapshot_done;
+      refused <= ~stale_level & snapshot_refused;
       fits_done <= snapshot_done_count;
       fits_flagged <= snapshot_flagged_count;
+    end
+  end
+
+  // A stale acknowledge leaves the snapshots alone, so the results of such a
+  // handshake come from the stale flag, which rises at the compute reset and
+  // holds until the request falls. It reaches the ring side before the stale
+  // acknowledge does.
+  mle_sync u_stale_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (stale),
+    .q     (stale_level)
+  );
+
+  // The defaults flag crosses as a level of its own, because a compute reset
+  // sets it while the snapshots keep their values. It is taken as the
+  // handshake ends, when an apply's copy has long passed the synchronizer.
+  mle_sync u_defaults_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (using_defaults),
+    .q     (defaults_level)
+  );
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      defaults <= 1'b0;
+    end else if (ended) begin
+      defaults <= defaults_level;
     end
   end
 
@@ -281,10 +313,9 @@ module mle_tile_settings (
 
   // snapshots, also without reset
   always_ff @(posedge clk) begin
-    if (complete) begin
+    if (snapshot) begin
       snapshot_done <= ~hold_apply | copy;
-      snapshot_refused <= hold_apply & ~stale & ~held_valid;
-      snapshot_defaults <= using_defaults & ~copy;
+      snapshot_refused <= hold_apply & ~held_valid;
       snapshot_done_count <= done_count;
       snapshot_flagged_count <= flagged_count;
     end

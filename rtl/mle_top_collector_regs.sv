@@ -29,7 +29,7 @@ module mle_top_collector_regs (
 
   // compute domain
   logic        acknowledge;
-  logic        complete;
+  logic        snapshot;
   logic [31:0] snap_sent;
 
   mle_ring_node u_ring_node (
@@ -72,7 +72,8 @@ module mle_top_collector_regs (
     .req        (request),
     .busy       (busy),
     .load       (),
-    .finish     (finish)
+    .finish     (finish),
+    .ended      ()
   );
 
   mle_handshake_compute u_handshake_compute (
@@ -83,12 +84,13 @@ module mle_top_collector_regs (
     .ack       (acknowledge),
     .pending   (),
     .stale     (),
-    .complete  (complete)
+    .complete  (),
+    .snapshot  (snapshot)
   );
 
   // no reset, so a compute reset leaves the copy alone
   always_ff @(posedge clk) begin
-    if (complete) begin
+    if (snapshot) begin
       snap_sent <= results_sent;
     end
   end

@@ -69,6 +69,11 @@ from = ["u_settings.request", "u_settings.u_handshake_compute.ack"]
 reason = "request and acknowledge of the four-phase apply handshake, each through a two-stage mle_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.using_defaults", "u_settings.u_handshake_compute.stale"]
+reason = "the defaults flag and the stale flag, levels each through a two-stage mle_sync; the ring register takes the defaults flag as the handshake ends, and the stale flag, which rises at the compute reset and holds until the request falls, reaches the ring side before a stale acknowledge"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_settings.g_hold_word*.u_latch.g_bit*", "u_settings.hold_apply"]
 reason = "held settings, loaded only while the request is low and copied when the synchronized request rises"
@@ -76,7 +81,7 @@ reason = "held settings, loaded only while the request is low and copied when th
 [[crossing]]
 scheme = "qualified"
 from = ["u_settings.snapshot_*"]
-reason = "snapshots, loaded before the acknowledge rises and taken when the synchronized acknowledge rises"
+reason = "snapshots, loaded only in the cycle in which the acknowledge of a request seen after the compute reset rises, never by a stale acknowledge, so they stand still from the acknowledge until the request falls, and taken when the synchronized acknowledge rises"
 
 # the select shifts down a place per tile, so its top bit leaves the tile low
 [[allow]]

@@ -85,5 +85,5 @@ reason = "levels between the ring registers and the dispatcher, each through a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_feeder_regs.snap_*", "u_collector_regs.snap_*"]
-reason = "snapshots of the link and result counters, loaded before the acknowledge rises and taken when the synchronized acknowledge rises"
+reason = "snapshots of the link and result counters, loaded only in the cycle in which the acknowledge of a request seen after the compute reset rises, never by a stale acknowledge, so they stand still from the acknowledge until the request falls, and taken when the synchronized acknowledge rises"
 
