@@ -46,8 +46,16 @@ module mle_pixel_path
     return (requests & (requests - 4'd1)) == '0;
   endfunction
 
+  // With two engines a slot's table is written in the pass just before its
+  // own, so two tables serve the three slots. With one engine the solver's
+  // edge values come more than a pass ahead, while two other slots' tables
+  // are still in use, so each slot has a table of its own.
+  localparam int TABLES = ENGINES == 1 ? SLOTS : 2;
+  localparam int TABLE_BITS = $clog2(TABLES);
+
   // positions above 13 read as zero
-  function automatic logic [17:0] entry(input logic [1:0][13:0][17:0] values, input logic select,
+  function automatic logic [17:0] entry(input logic [TABLES-1:0][13:0][17:0] values,
+                                        input logic [TABLE_BITS-1:0] select,
                                         input logic [3:0] position);
     logic [15:0][17:0] bank;
     bank = {36'd0, values[select]};
@@ -192,9 +200,7 @@ module mle_pixel_path
     end
   end
 
-  // edge values and two tables for the three slots, x entries 0 to 6 then y
-  // entries 0 to 6
-  localparam int TABLES = 2;
+  // edge values and their tables, x entries 0 to 6 then y entries 0 to 6
   localparam int ENTRIES = 14;
   localparam int KINDS = 3;
 
@@ -252,17 +258,13 @@ module mle_pixel_path
     end
   end
 
-  // table of each slot. A new table is started 49 cycles before its own pass,
-  // 51 after the t0 of the latest pass, which reads until its t0 + 108. The
-  // pass before has finished its reads by then, so the new table goes to the
-  // table that the latest pass does not read, and two tables serve three
-  // slots.
-  logic             table_start;
-  logic [SLOTS-1:0] slot_table;
-  logic             pass_table;
-  logic             write_table;
+  // table of each slot
+  logic                              table_start;
+  logic [SLOTS-1:0][TABLE_BITS-1:0]  slot_table;
+  logic [TABLE_BITS-1:0]             write_table;
 
-  function automatic logic table_of(input logic [SLOTS-1:0] tables, input logic [1:0] slot);
+  function automatic logic [TABLE_BITS-1:0] table_of(input logic [SLOTS-1:0][TABLE_BITS-1:0] tables,
+                                                     input logic [1:0] slot);
     case (slot)
       2'd0: return tables[0];
       2'd1: return tables[1];
@@ -272,20 +274,40 @@ module mle_pixel_path
 
   assign table_start = edge_valid && !edge_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_table <= '0;
-      pass_table <= 1'b0;
-      write_table <= 1'b0;
-    end else begin
-      if (pass_start) begin
-        pass_table <= table_of(slot_table, pass_slot);
+  if (TABLES == SLOTS) begin : g_slot_tables
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign slot_table[s] = TABLE_BITS'(s);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_table <= '0;
+      end else if (table_start) begin
+        write_table <= table_of(slot_table, edge_slot);
       end
-      if (table_start) begin
-        write_table <= !pass_table;
-        for (int s = 0; s < SLOTS; s++) begin
-          if (edge_slot == 2'(s)) begin
-            slot_table[s] <= !pass_table;
+    end
+  end else begin : g_shared_tables
+    // A new table is started 49 cycles before its own pass, 51 after the t0
+    // of the latest pass, which reads until its t0 + 108. The pass before has
+    // finished its reads by then, so the new table goes to the table that the
+    // latest pass does not read.
+    logic pass_table;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_table <= '0;
+        pass_table <= 1'b0;
+        write_table <= 1'b0;
+      end else begin
+        if (pass_start) begin
+          pass_table <= table_of(slot_table, pass_slot);
+        end
+        if (table_start) begin
+          write_table <= !pass_table;
+          for (int s = 0; s < SLOTS; s++) begin
+            if (edge_slot == 2'(s)) begin
+              slot_table[s] <= !pass_table;
+            end
           end
         end
       end
@@ -332,7 +354,7 @@ module mle_pixel_path
 
         mle_clock_gate u_gate (
           .clk     (clk),
-          .enable  (table_write[k] && write_table == 1'(t) && write_entry[k] == 4'(i)),
+          .enable  (table_write[k] && write_table == TABLE_BITS'(t) && write_entry[k] == 4'(i)),
           .scan_en (scan_en),
           .gclk    (word_clock)
         );
@@ -381,7 +403,7 @@ module mle_pixel_path
   logic [ENGINES-1:0][5:0] late_pixel_index;
   logic [5:0]              read_pixel;
   logic [1:0]              read_slot;
-  logic                    read_table;
+  logic [TABLE_BITS-1:0]   read_table;
   logic [2:0]              read_column;
   logic [2:0]              read_row;
   logic [31:0]             pixel_read;
@@ -567,7 +589,7 @@ module mle_pixel_path
       assert (!edge_valid || !edge_busy);
       assert (table_write == '0 || !(waiting && waiting_number != '0 && table_of(slot_table, waiting_slot) == write_table));
       assert (table_write == '0 || !(issuing && issue_number != '0 && table_of(slot_table, issue_slot) == write_table));
-      assert (!pass_start || pass_number == '0 || table_of(slot_table, pass_slot) == write_table);
+      assert (!pass_start || pass_number == '0 || TABLES == SLOTS || table_of(slot_table, pass_slot) == write_table);
       assert (!operand_valid || operand_kn <= 5'd7);
       assert (at_most_one(4'({issue, late_pixel_read})));
       assert (at_most_one(4'({issue, late_table_read})));
