@@ -26,7 +26,7 @@ include flow/views.mk
 include flow/pictures.mk
 include tests/formal/formal.mk
 
-.PHONY: synth lint bench snapshot snapshot-reset model equiv equiv-tile equiv-top signoff ci
+.PHONY: synth lint bench snapshot snapshot-reset engines model equiv equiv-tile equiv-top signoff ci
 
 # synthesis
 synth: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -53,6 +53,12 @@ snapshot:
 # handshake, then on two copies with the former loads, which must fail
 snapshot-reset:
 	bash tests/unit/snapshot/run.sh
+
+# the one-engine tile: the pixel path's unit bench with the solver's edge
+# timing, and the top bench with all slots full, then both on the two-table
+# store, where they must fail
+engines: $(ECO_DESIGNS)
+	bash tests/engines/run.sh
 
 # reference model: its own checks, and the committed vectors against a fresh run
 model:

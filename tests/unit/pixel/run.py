@@ -12,9 +12,16 @@ keeps the project's wrapper; --wrapper names another one.
 Vectors come from the reference model: model/unit_vectors.py writes the
 edge, engine and start vectors, make_path_vectors.py the pass schedules for
 one and two engines, and one for two engines whose last fit has the tile to
-itself. Two extra runs of the two-engine path test pass only when the test
-fails: one with an expected sum off by one, and one in which each table is
-written into the table that the pass before it still reads.
+itself. The path test sends each slot's edge values and operands at the
+cycles at which the solver sends them, which make_path_vectors.py takes from
+the solver's program ROMs.
+
+Three extra runs pass only when the test fails: the two-engine path test
+with an expected sum off by one, and with each table written into the table
+that the pass before it still reads, and the one-engine path test on the
+pixel path with shared_tables.patch applied to a copy under build/, which
+gives one engine the two tables of the two-engine store. Such a run counts
+only when it was built and its log shows the failure of a check.
 
 The last line is "N passed, M failed".
 """
@@ -22,6 +29,7 @@ The last line is "N passed, M failed".
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -97,8 +105,26 @@ def make_vectors():
 
     # each slot's next table sent 99 cycles before its pass, so that it lands
     # in the table that the pass before still reads
-    plusargs["path2_early"] = plusargs["path2"] + ["+update_delay=201"]
+    plusargs["path2_early"] = [re.sub(r"^\+edge_delay=\d+$", "+edge_delay=201", a) for a in plusargs["path2"]]
+    if plusargs["path2_early"] == plusargs["path2"]:
+        raise SystemExit("make_path_vectors.py gave no +edge_delay")
+    plusargs["path1_shared"] = plusargs["path1"]
     return plusargs
+
+
+def shared_tables():
+    """A copy of the pixel path with the two-table store at every engine count."""
+    folder = os.path.join(BUILD, "shared_tables")
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(os.path.join(folder, "rtl"))
+    shutil.copy(os.path.join(ROOT, "rtl", "mle_pixel_path.sv"), os.path.join(folder, "rtl"))
+    with open(os.path.join(HERE, "shared_tables.patch")) as handle:
+        result = subprocess.run(["patch", "-d", folder, "-p1", "--batch", "--fuzz=0", "--no-backup-if-mismatch"],
+                                stdin=handle, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr, end="")
+        return None
+    return os.path.relpath(os.path.join(folder, "rtl", "mle_pixel_path.sv"), ROOT)
 
 
 def package(engines):
@@ -116,30 +142,41 @@ def package(engines):
     return os.path.relpath(path, ROOT)
 
 
-def file_list(name, engines):
-    files = [package(engines)] + DESIGN + [f"tests/unit/pixel/{TESTBENCHES[name]}.sv"]
-    path = os.path.join(BUILD, f"{name}_engines{engines}.f")
+def file_list(name, engines, variant="", replace=None):
+    design = [replace.get(f, f) for f in DESIGN] if replace else DESIGN
+    files = [package(engines)] + design + [f"tests/unit/pixel/{TESTBENCHES[name]}.sv"]
+    path = os.path.join(BUILD, f"{name}_engines{engines}{variant}.f")
     with open(path, "w") as handle:
         handle.write("\n".join(files) + "\n")
     return path, files
 
 
-def run_verilator(name, engines, plusargs, label):
-    path, files = file_list(name, engines)
-    folder = os.path.join(BUILD, "verilator", f"{name}_engines{engines}")
+def run_verilator(name, engines, plusargs, label, variant="", replace=None):
+    """Exit status of the run, or None when the bench was not built; the log of the run."""
+    path, files = file_list(name, engines, variant, replace)
+    folder = os.path.join(BUILD, "verilator", f"{name}_engines{engines}{variant}")
     os.makedirs(folder, exist_ok=True)
     log = os.path.join(BUILD, f"{label}.verilator.log")
     build = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--top-module", TESTBENCHES[name], "-Mdir", folder, "-j", str(THREADS)] + files
     if run(build, log) != 0:
-        return False
-    return run([os.path.join(folder, f"V{TESTBENCHES[name]}")] + plusargs, log + ".run") == 0
+        return None, log
+    return run([os.path.join(folder, f"V{TESTBENCHES[name]}")] + plusargs, log + ".run"), log + ".run"
 
 
-def run_wrapper(wrapper, name, engines, plusargs, label):
-    path, _ = file_list(name, engines)
+def run_wrapper(wrapper, name, engines, plusargs, label, variant="", replace=None):
+    path, _ = file_list(name, engines, variant, replace)
     log = os.path.join(BUILD, f"{label}.simulator.log")
-    return run([wrapper, path, TESTBENCHES[name]] + plusargs, log) == 0
+    return run([wrapper, path, TESTBENCHES[name]] + plusargs, log), log
+
+
+# what a check prints when it fails: the bench's own messages and a failed assertion
+CHECK_FAILED = re.compile(r"pixel path test failed|cycle \d+: |[Aa]ssertion")
+
+
+def check_failed(log):
+    with open(log, errors="replace") as handle:
+        return CHECK_FAILED.search(handle.read()) is not None
 
 
 def main(argv=None):
@@ -149,38 +186,62 @@ def main(argv=None):
     parser.add_argument("--wrapper", default=os.path.join(ROOT, "tools", "simulate"),
                         help="the project simulator's wrapper (default %(default)s)")
     parser.add_argument("--only", choices=("verilator", "wrapper"), help="run in one simulator only")
+    parser.add_argument("--engines", type=int, choices=(1, 2), help="run only the path tests with this engine count")
     args = parser.parse_args(argv)
 
     os.makedirs(BUILD, exist_ok=True)
     plusargs = make_vectors()
+    shared = shared_tables()
     runs = [
-        ("engine", "engine", 2, True),
-        ("edge", "edge", 2, True),
-        ("start", "start", 2, True),
-        ("path2", "path", 2, True),
-        ("path1", "path", 1, True),
-        ("path2_alone", "path", 2, True),
-        ("path2_wrong", "path", 2, False),
-        ("path2_early", "path", 2, False),
+        ("engine", "engine", 2, True, None),
+        ("edge", "edge", 2, True, None),
+        ("start", "start", 2, True, None),
+        ("path2", "path", 2, True, None),
+        ("path1", "path", 1, True, None),
+        ("path2_alone", "path", 2, True, None),
+        ("path2_wrong", "path", 2, False, None),
+        ("path2_early", "path", 2, False, None),
+        ("path1_shared", "path", 1, False, "shared_tables"),
     ]
+    if args.engines is not None:
+        runs = [r for r in runs if r[1] == "path" and r[2] == args.engines]
     simulators = ["verilator", "wrapper"] if args.only is None else [args.only]
 
     passed = 0
     failed = 0
     for simulator in simulators:
-        for label, name, engines, should_pass in runs:
+        for label, name, engines, should_pass, variant in runs:
+            replace = None
+            if variant == "shared_tables":
+                if shared is None:
+                    print(f"FAIL {label} {simulator}: shared_tables.patch does not apply to rtl/mle_pixel_path.sv")
+                    failed += 1
+                    continue
+                replace = {"rtl/mle_pixel_path.sv": shared}
+            suffix = f"_{variant}" if variant else ""
             if simulator == "verilator":
-                ok = run_verilator(name, engines, plusargs[label], label)
+                status, log = run_verilator(name, engines, plusargs[label], label, suffix, replace)
             elif not os.access(args.wrapper, os.X_OK):
                 print(f"FAIL {label} {simulator}: no executable wrapper {args.wrapper}")
                 failed += 1
                 continue
             else:
-                ok = run_wrapper(args.wrapper, name, engines, plusargs[label], label)
-            good = ok == should_pass
-            outcome = "passed" if ok else "failed"
-            expected = "" if should_pass else ", as it must"
-            print(f"{'PASS' if good else 'FAIL'} {label} {simulator}: run {outcome}{expected}")
+                status, log = run_wrapper(args.wrapper, name, engines, plusargs[label], label, suffix, replace)
+            if status is None:
+                good = False
+                outcome = "not built"
+            elif should_pass:
+                good = status == 0
+                outcome = "passed" if good else "failed"
+            elif status == 0:
+                good = False
+                outcome = "passed, where it must fail"
+            else:
+                good = check_failed(log)
+                outcome = "failed, as it must" if good else "failed without a failed check"
+            if not good:
+                outcome += f" ({os.path.relpath(log, ROOT)})"
+            print(f"{'PASS' if good else 'FAIL'} {label} {simulator}: run {outcome}")
             passed += good
             failed += not good
     print(f"{passed} passed, {failed} failed")

@@ -5,7 +5,6 @@ module tb_pixel_path;
   localparam int CAPACITY = 40000;
   localparam int P = PASS_CYCLES;
   localparam int SUMS_DELAY = P + 34;
-  localparam int UPDATE_DELAY = 3 * P - 36;
   localparam int READY_LIMIT = 25;
 
   logic clk = 1'b0;
@@ -20,7 +19,9 @@ module tb_pixel_path;
   int          reset_cycles;
   int          end_cycle;
   int          expected_checks;
-  int          update_delay = UPDATE_DELAY;
+  int          edge_delay;
+  int          operand_delay;
+  int          last_offset;
   int          errors = 0;
   int          checks = 0;
   int          cycle = 0;
@@ -95,7 +96,7 @@ module tb_pixel_path;
     edge_yf = 'x;
     edge_wf = 'x;
     expected_sums = 1'b0;
-    while (first_open < passes && t0_of(first_open) + update_delay < cycle) begin
+    while (first_open < passes && t0_of(first_open) + last_offset < cycle) begin
       first_open++;
     end
     for (int r = first_open; r < passes && t0_of(r) <= cycle; r++) begin
@@ -118,12 +119,14 @@ module tb_pixel_path;
           pixel_data[32 * q +: 32] = field(r, 5 + 4 * word + q)[31:0];
         end
       end
-      if (offset == update_delay && field(r, 4) != 0) begin
+      if (offset == operand_delay && field(r, 4)[1]) begin
         operand_valid = 1'b1;
         operand_slot = 2'(slot);
         operand_nq = field(r, 57)[16:0];
         operand_bq = field(r, 58)[19:0];
         operand_kn = field(r, 59)[4:0];
+      end
+      if (offset == edge_delay && field(r, 4)[0]) begin
         edge_valid = 1'b1;
         edge_slot = 2'(slot);
         edge_xf = field(r, 60)[19:0];
@@ -187,10 +190,17 @@ module tb_pixel_path;
     end
     if (!$value$plusargs("count=%d", passes) || !$value$plusargs("reset_at=%d", reset_at)
         || !$value$plusargs("reset_cycles=%d", reset_cycles) || !$value$plusargs("end=%d", end_cycle)
-        || !$value$plusargs("checked=%d", expected_checks)) begin
-      $fatal(1, "need +count, +reset_at, +reset_cycles, +end and +checked");
+        || !$value$plusargs("checked=%d", expected_checks) || !$value$plusargs("edge_delay=%d", edge_delay)
+        || !$value$plusargs("operand_delay=%d", operand_delay)) begin
+      $fatal(1, "need +count, +reset_at, +reset_cycles, +end, +checked, +edge_delay and +operand_delay");
     end
-    void'($value$plusargs("update_delay=%d", update_delay));
+    last_offset = SUMS_DELAY;
+    if (edge_delay > last_offset) begin
+      last_offset = edge_delay;
+    end
+    if (operand_delay > last_offset) begin
+      last_offset = operand_delay;
+    end
     $readmemh(path, memory);
     for (int s = 0; s < SLOTS; s++) begin
       edge_pending[s] = 0;
