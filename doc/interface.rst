@@ -306,9 +306,15 @@ an acknowledge in the compute domain, each through a two-stage synchronizer.
    ring side sees it fall and clears ``busy``.
 
 The snapshot hold registers are loaded once, in the cycle in which the
-acknowledge rises, and keep their values while the request is still high.
-A refresh sets ``done`` and clears ``refused``. An apply sets ``done`` when
-it copies the held set and ``refused`` when the set fails its checks.
+acknowledge rises, and keep their values until the request has fallen. A
+stale acknowledge (see Resets) does not load them. A refresh sets ``done``
+and clears ``refused``. An apply sets ``done`` when it copies the held set
+and ``refused`` when the set fails its checks.
+
+``defaults`` is not a snapshot. The compute side's flag crosses to the ring
+domain as a level through a synchronizer, and the tile's ``defaults`` register
+takes it in the ring cycle in which ``busy`` clears, so it reads the flag as
+it stood after the handshake.
 
 The hold registers are loaded only by step 1 and step 2 and, after the cycle
 of their load, are cleared by neither reset, so a copy never sees a value
@@ -336,9 +342,21 @@ reset port directly, so the logic runs from the first edge.
 stops the result port in the cycle after it is asserted (a fit can be cut
 short), clears the link counters and returns the applied settings to their
 defaults. The ring keeps running, and its settings and snapshots are kept.
-After the release the credits follow as under Window link. A request that is
-high when the compute side leaves reset is acknowledged without a copy, and
-``defaults`` reads set in the next snapshot until an apply succeeds.
+After the release the credits follow as under Window link.
+
+A request that is still high when the compute side leaves reset is stale. It
+is acknowledged without a copy and without loading the snapshot hold
+registers, because the ring side may be taking them after an acknowledge
+from before the reset. The ring side then takes the snapshots that the
+compute side loaded last: those of the same handshake if its acknowledge
+rose before the reset, else those of the handshake before it (unknown if
+none has been answered since power-up). A tile's stale flag crosses as a
+level and reaches the ring side before the stale acknowledge, and with it
+set the handshake ends as a refresh (``done`` set) or as a withdrawn apply
+(``done`` and ``refused`` clear). If the reset came after the acknowledge
+rose, the ring side can instead take that acknowledge's snapshots and
+results. A tile reads ``defaults`` set after the compute reset until an
+apply succeeds.
 
 From the assertion of ``rst_n`` the valid, head, select and first registers
 of both buses read zero, as do the feeder's window-bus data and the

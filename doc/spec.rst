@@ -306,11 +306,11 @@ Schedule
 --------
 
 ``ENGINES`` (package ``mle_pkg``) sets the pixel engines per tile, 2 as
-built. Each engine takes one pixel every four cycles, engine ``e`` taking the
-pixels ``2j + e`` of raster order, so a pass lasts ``P = 4 * ceil(49 /
-ENGINES)`` cycles, 100 with two engines. Each tile runs a fixed rotation of
-three slots of one pass each, and tile ``k``'s pass boundaries lie ``k * P /
-4`` cycles after tile 0's. The feeder keeps one free-running phase counter
+built and 1 as the other accepted value. Each engine takes one pixel every
+four cycles, engine ``e`` taking the pixels ``2j + e`` of raster order, so a
+pass lasts ``P = 4 * ceil(49 / ENGINES)`` cycles, 100 with two engines. Each
+tile runs a fixed rotation of three slots of one pass each, and tile ``k``'s
+pass boundaries lie ``k * P / 4`` cycles after tile 0's. The feeder keeps one free-running phase counter
 modulo ``3P``. Slot ``s`` of tile ``k`` starts a pass at phase ``s * P + k * P
 / 4``. A window holds its slot for eleven rotations (``33 P``), so the block
 finishes twelve windows every ``33 P`` cycles, one fit per 275 cycles.
@@ -349,13 +349,26 @@ The engine operands of the slot follow at ``t0 + 257``. Stage A is busy for
 one before stage A's next pass overwrites it, which holds while passes reach
 the solver at least ``P`` cycles apart.
 
-Two tables serve the three slots. A table is written from 49 to 25 cycles
-before its pass and read until ``t0 + 108``, and passes start ``P`` cycles
-apart, so at most two tables are in use at once. Each new table goes to the
-table that the latest pass does not read, and each slot records which table
-holds its values. An assertion in the tile fails when a pass starts and its
-slot's table is not complete or is not the table written last, and another
-when a table write reaches the table of a waiting or issuing pass.
+With two engines, two tables serve the three slots. A table is written from
+49 to 25 cycles before its pass and read until ``t0 + 108``, and passes start
+``P`` cycles apart, so at most two tables are in use at once. Each new table
+goes to the table that the latest pass does not read, and each slot records
+which table holds its values. An assertion in the tile fails when a pass
+starts and its slot's table is not complete or is not the table written
+last, and another when a table write reaches the table of a waiting or
+issuing pass.
+
+With one engine (``P = 196``) the solver's steps keep their length, so a
+slot's edge values arrive at ``t0 + 347``, more than a pass ahead of its
+next pass at ``t0 + 3P = t0 + 588``, while the passes of both other slots
+read their tables. Each slot then has a table of its own, three in all,
+written and read by slot number. The engines' steps end at ``t0 + 204``
+and ``t0 + 230``, stage A at ``t0 + 314`` and the solver at ``t0 + 347``,
+and pass 10's first result word reaches the tile's result-bus register at
+``t0 + 373``, so ``T_tile`` is 373 cycles and the fit latency ``30 P +
+T_tile + 5`` is 6,258 cycles. The credit rises ``30 P + 25`` cycles after
+the dispatch, and the block finishes twelve windows every ``33 P`` cycles,
+one fit per 539 cycles.
 
 Fit latency runs from the dispatch (the cycle in which the head beat of pass 0
 stands in the feeder's window-bus register) to the first result word at
@@ -463,8 +476,9 @@ ring_clk  40 ns        40 ns       1.2 / 0.05 ns
 ========  ===========  ==========  =========================
 
 ``ring_clk`` is asynchronous to ``clk``. Signals cross only through
-``mle_sync``: the handshake's request and acknowledge, the feeder's ``pause``
-and ``idle`` levels, and held data qualified by a synchronized handshake.
+``mle_sync``: the handshakes' request and acknowledge, the feeder's
+``pause``, ``idle`` and ``empty`` levels, the tile's ``defaults`` and stale
+levels, and held data qualified by a synchronized handshake.
 Each such path is bounded by a maximum delay of one ``clk`` period and has no
 hold check.
 
