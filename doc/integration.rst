@@ -367,8 +367,8 @@ changes them as follows.
 
 #. Write ``pause`` (feeder ``control`` bit 0). The feeder dispatches no new
    window.
-#. Refresh the feeder and read its ``status`` until ``idle`` reads set, so
-   that no window is in a slot.
+#. Read the feeder's ``status`` until ``idle`` reads set, so that no window
+   is in a slot. ``idle`` is a live level, so no refresh is needed.
 #. Write the settings of each tile, then write ``apply`` to each tile's
    ``command``. A tile copies the set once it has no fit in flight, or
    refuses it and keeps the applied one.

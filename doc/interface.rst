@@ -57,16 +57,16 @@ variance term ``g`` in bits 31:16 and the signal ``d`` in bits 15:0, both
 unsigned 12.4. The upper half of the last beat is zero. ``win_valid`` may
 drop between beats of a window.
 
-One credit is room for one whole window. After the compute domain leaves
-reset the block waits 32 cycles and then raises ``win_credit`` for 72
-consecutive cycles. After that it returns one credit for every window whose
-last pass has been read, exactly ``30 P + 25`` cycles (3,025) after the
-window's dispatch, and one for every window cut short, three cycles after
-the cutting header. When both fall in one cycle the second credit follows in
-the next free cycle. The sender must
-not send a header beat without a credit. The sender's credit count and partial
-window are cleared by ``rst_n``, and its credit counter must be counting
-within 32 cycles of the rise of ``rst_n``.
+One credit is room for one whole window. ``win_credit`` first rises at the
+32nd rising edge of ``clk`` at which the compute logic runs (see Resets) and
+stays high for 72 consecutive cycles. After that it returns one credit for
+every window whose last pass has been read, exactly ``30 P + 25`` cycles
+(3,025) after the window's dispatch, and one for every window cut short,
+three cycles after the cutting header. When both fall in one cycle the
+second credit follows in the next free cycle. The sender must not send a
+header beat without a credit. The sender's credit count and partial window
+are cleared by ``rst_n``, and its credit counter must be counting within 32
+cycles of the rise of ``rst_n``.
 
 Windows go to the four banks in strict rotation, window ``n`` since reset to
 bank ``n mod 4``, and are dispatched in arrival order. Results therefore leave
@@ -75,12 +75,16 @@ that is cut short or dropped leaves the next header on the same bank and
 slot.
 
 Pixel words are written as their second beat arrives, and the header word is
-written in the cycle after the last pixel beat. A window is complete, and can
-be dispatched, once its header word is in the bank. A window cut short
+written in the cycle after the last pixel beat. A window is complete, and
+can be dispatched, once its header word is in the bank. A window cut short
 therefore never writes its header word, and a stream of cut windows cannot
-outgrow the four-word write buffer. Replay reads take a bank before any
-write, and a write waits in the buffer until a cycle in which its bank is
-not read. The link cases are resolved as follows.
+outgrow the four-word write buffer. A complete window is dispatched in the
+first free slot of its tile whose dispatch (as defined in the specification
+under Schedule) comes at least 9 cycles after the cycle in which its last
+pixel beat is on the link, once every earlier window has been dispatched and
+while ``pause`` is clear. Replay reads take a bank before any write, and a
+write waits in the buffer until a cycle in which its bank is not read. The
+link cases are resolved as follows.
 
 =============================================  =================================================
 case                                           outcome
@@ -234,10 +238,13 @@ Feeder registers (hop 0)
 =======  ================  ====  ==========================================
 address  name              type  contents
 =======  ================  ====  ==========================================
-0x00     control           RW    bit 0 ``pause``: no new dispatch
+0x00     control           RW    bit 0 ``pause``: no new dispatch; bits
+                                 31:1 read zero
 0x01     status            R     bit 0 ``idle``: no window in a slot;
                                  bit 1 ``refresh_busy``; bit 2 ``empty``:
-                                 no window waiting and none in a slot
+                                 no window waiting and none in a slot;
+                                 ``idle`` and ``empty`` are live levels,
+                                 synchronized to ``ring_clk``
 0x02     windows_received  R     snapshot, windows complete in a bank
 0x03     windows_dropped   R     snapshot
 0x04     windows_cut       R     snapshot
@@ -245,6 +252,12 @@ address  name              type  contents
 0x10     command           W     bit 1 ``refresh``: take a new snapshot
 0x3F     scratch           RW    no effect
 =======  ================  ====  ==========================================
+
+A write to ``control`` acts on the pass boundaries from the second rising
+edge of ``clk`` after the ring edge that performs it, whether it sets or
+clears ``pause``. After a write that sets ``pause`` no window is dispatched
+later than five cycles after the first rising edge of ``clk`` that follows
+that ring edge.
 
 Tile registers (hops 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +269,8 @@ address    name          type  contents
 0x01-0x05  limit_*       RW    x, y, lnN, b, s
 0x06-0x0A  lo_*          RW    x, y, N, b, s
 0x0B-0x0F  hi_*          RW    x, y, N, b, s
-0x10       command       W     bit 0 ``apply``, bit 1 ``refresh``
+0x10       command       W     bit 0 ``apply``, bit 1 ``refresh``; both
+                               set is an apply
 0x11       status        R     bit 0 ``busy``, bit 1 ``done``, bit 2
                                ``refused``, bit 3 ``defaults``
 0x12       fits_done     R     snapshot, fits whose word 5 has left the tile
@@ -308,8 +322,9 @@ an acknowledge in the compute domain, each through a two-stage synchronizer.
 The snapshot hold registers are loaded once, in the cycle in which the
 acknowledge rises, and keep their values until the request has fallen. A
 stale acknowledge (see Resets) does not load them. A refresh sets ``done``
-and clears ``refused``. An apply sets ``done`` when it copies the held set
-and ``refused`` when the set fails its checks.
+and clears ``refused``. An apply sets ``done`` and clears ``refused`` when
+it copies the held set, and sets ``refused`` and clears ``done`` when the set
+fails its checks.
 
 ``defaults`` is not a snapshot. The compute side's flag crosses to the ring
 domain as a level through a synchronizer, and the tile's ``defaults`` register
@@ -319,11 +334,12 @@ it stood after the handshake.
 The hold registers are loaded only by step 1 and step 2 and, after the cycle
 of their load, are cleared by neither reset, so a copy never sees a value
 change. A ring write to a setting while ``busy`` is set changes the setting
-but not the held copy. The host changes settings under traffic as follows: set ``pause``, wait for
-``idle`` (a refresh of the feeder), apply to every tile, wait until every
-tile reads ``busy`` clear with ``done`` or ``refused``, and clear ``pause``.
-A tile that finds a fit in flight waits, so clearing ``pause`` before every
-tile reports can leave a tile on the old settings while traffic runs.
+but not the held copy. The host changes settings under traffic as
+follows: set ``pause``, wait for ``idle``, apply to every tile, wait until
+every tile reads ``busy`` clear with ``done`` or ``refused``, and clear
+``pause``. A tile that finds a fit in flight waits, so clearing ``pause``
+before every tile reports can leave a tile on the old settings while
+traffic runs.
 
 Resets
 ------
@@ -340,9 +356,10 @@ reset port directly, so the logic runs from the first edge.
 
 ``rst_n`` alone discards every window in the banks and every fit in flight,
 stops the result port in the cycle after it is asserted (a fit can be cut
-short), clears the link counters and returns the applied settings to their
-defaults. The ring keeps running, and its settings and snapshots are kept.
-After the release the credits follow as under Window link.
+short), clears the link counters, the counts behind ``fits_done``,
+``fits_flagged`` and ``results_sent``, and returns the applied settings to
+their defaults. The ring keeps running, and its settings and snapshots are
+kept. After the release the credits follow as under Window link.
 
 A request that is still high when the compute side leaves reset is stale. It
 is acknowledged without a copy and without loading the snapshot hold
@@ -371,9 +388,10 @@ so the flits in flight are lost and ``ring_out`` carries the idle flit while
 ``ring_rst_n`` is low. The flit registers stay clear, whatever ``ring_in``
 carries, until the ring logic runs again after the release. It also resets
 every other ring register (settings to their defaults, ``busy``, ``done``,
-``refused`` and snapshots to zero, ``pause`` to zero) and lowers the
-request. The compute side then lowers the acknowledge. Fits continue with the
-applied settings.
+``refused``, ``defaults``, ``scratch`` and snapshots to zero, ``pause`` to
+zero) and lowers the request. The compute side then lowers the acknowledge.
+An apply that its tile has not yet copied is withdrawn, and fits continue
+with the applied settings.
 
 No port accepts a transfer while the logic behind it is in reset. Beats on
 the link during the compute reset are discarded and uncounted, and flits

@@ -286,7 +286,8 @@ Configuration
 
 Each tile holds sixteen FP32 settings, written over the ring and applied by
 the handshake in ``interface.rst``. Apply refuses a set in which any value is
-not finite, any ``lo`` exceeds its ``hi``, a limit is negative, ``lo_s`` is
+not finite, any ``lo`` exceeds its ``hi``, a limit is below zero (-0 and
+negative denormals compare equal to zero and are accepted), ``lo_s`` is
 below 0.3 (so that ``1/s`` fits ``w_f``), ``sigma0`` lies outside
 ``[lo_s, hi_s]``, or a bound of ``x`` or ``y`` lies outside ``[-8, 8)``. A
 refused set leaves the applied one in force.
@@ -475,12 +476,19 @@ clk       6.45 ns      40 ns       0.2 / 0.05 ns
 ring_clk  40 ns        40 ns       1.2 / 0.05 ns
 ========  ===========  ==========  =========================
 
-``ring_clk`` is asynchronous to ``clk``. Signals cross only through
-``mle_sync``: the handshakes' request and acknowledge, the feeder's
-``pause``, ``idle`` and ``empty`` levels, the tile's ``defaults`` and stale
-levels, and held data qualified by a synchronized handshake.
-Each such path is bounded by a maximum delay of one ``clk`` period and has no
-hold check.
+``ring_clk`` is asynchronous to ``clk``, and ``clk`` must run at least four
+times as fast as ``ring_clk`` (6.2 times at the rated clocks). After a
+compute reset during a handshake the stale acknowledge can stay high until
+the third ``clk`` edge after the request falls, while the ring side can
+raise a new request two ring cycles after it lowers the old one. At a lower
+ratio the ring side could take the stale acknowledge as the answer to the
+new request. Either clock may stop, and a handshake then waits for it.
+
+Signals cross only through ``mle_sync``: the handshakes' request and
+acknowledge, the feeder's ``pause``, ``idle`` and ``empty`` levels, the
+tile's ``defaults`` and stale levels, and held data qualified by a
+synchronized handshake. Each such path is bounded by a maximum delay of one
+``clk`` period and has no hold check.
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
 (both high). Every flop is a scan flop. Sixteen chains run on ``clk`` and one
@@ -672,14 +680,14 @@ Power grid
 
 The tile's grid is Metal1 rails, Metal4 straps 2.0 um wide at a 40.32 um
 pitch and Metal5 straps 4.0 um wide at a 30.24 um pitch, and the Metal5
-straps are the tile's supply pins. The top adds TopMetal1 (vertical) and
-TopMetal2 (horizontal) straps 2.2 um wide at a 75.6 um pitch. TopMetal1
-lands on the tiles' Metal5 pins. The SRAMs stand turned, so their Metal4
-supply pins run east to west, and TopMetal1 lands on them directly through
-via stacks. Each macro is 118.78 um wide against the 75.6 um pitch, so at
-least one strap of each supply crosses every macro, over pins that run the
-macro's full width. The static IR-drop limit of 3% per rail
-is split 2% in the tile and 1% in the top, because the drops add.
+straps are the tile's supply pins. The top adds TopMetal1 (vertical) straps
+2.2 um wide at a 25.2 um pitch and TopMetal2 (horizontal) straps 2.2 um wide
+at a 75.6 um pitch. TopMetal1 lands on the tiles' Metal5 pins. The SRAMs
+stand turned, so their Metal4 supply pins run east to west, and TopMetal1
+lands on them directly through via stacks. The 25.2 um pitch puts a strap of
+each supply into every 44 um pin channel between the memories and across
+both supply pins of each macro. The static IR-drop limit of 3% per rail is
+split 2% in the tile and 1% in the top, because the drops add.
 
 Spare cells
 -----------

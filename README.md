@@ -61,7 +61,7 @@ and gave the same verdicts and figures, with every own check passing.
 | east/west pin offset | 0 | 0 um | met |
 | skew, all compute flops | <= 0.6 ns | 0.377 ns slow, 0.140 ns fast (flat, sign-off parasitics); neighbouring tiles 0.029 ns against 0.15 | met |
 | flat timing, top with four tiles | >= 0 | setup 0.000 ns slow (latches), hold +0.072 ns fast | met |
-| SRAM clock lead | >= 0.8 ns slow, 0.5 ns fast | 1.842 ns, 0.580 ns (flow, clock tree stage) | met |
+| SRAM clock lead | >= 1.2 ns slow, 0.5 ns fast | 1.842 ns, 0.580 ns (flow, clock tree stage) | met |
 | hold buffers | < 2% of cell area | 0.09% (tile), 1.16% (top) | met |
 | static IR drop | 3% (2% tile, 1% top) | 0.061% (tile), 0.161% (top), supplies ideal at the pins | met |
 | power, block | reported | 547.0 mW the block (typical corner) | reported |
@@ -266,4 +266,4 @@ and equivalence tools and how each step uses them are described in
 
 Layout stages are redone when the content of their inputs changes, so a
 kept `build/` beside a new checkout rebuilds only what the changes reach.
-The flow runs at six threads; its results repeat exactly at that count.
+The flow runs at eight threads; its results repeat exactly at that count.
