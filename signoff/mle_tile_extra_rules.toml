@@ -1,16 +1,15 @@
-# the kit's extra DRC rules on the final GDS that ships, after the ECO,
-# which every other run leaves out; run with --only decks and an --out of
-# its own
+# the kit's extra DRC rules on the final GDS that ships, which every other
+# run leaves out; run with --only decks and an --out of its own
 name = "mle_tile"
 include = ["signoff/mle_tile.limits.toml", "signoff/mle_tile_common.toml"]
 
 design = "build/eco/src/designs/mle_tile.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/mle_tile/change"
+results = "build/flow/results/ihp-sg13g2/mle_tile/eco"
 
 [files]
-synth = "build/eco/synth/mle_tile/mle_tile.v"
+synth = "build/synth/mle_tile/mle_tile.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
