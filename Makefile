@@ -26,7 +26,7 @@ include flow/views.mk
 include flow/pictures.mk
 include tests/formal/formal.mk
 
-.PHONY: synth lint bench snapshot snapshot-reset engines model equiv equiv-tile equiv-top signoff ci
+.PHONY: synth lint bench snapshot snapshot-reset engines unit model equiv equiv-tile equiv-top signoff ci
 
 # synthesis
 synth: $(TILE_NETLIST) $(TOP_NETLIST)
@@ -53,6 +53,13 @@ snapshot:
 # handshake, then on two copies with the former loads, which must fail
 snapshot-reset:
 	bash tests/unit/snapshot/run.sh
+
+# the unit benches of the pixel path, at both engine counts, and of the tile
+unit:
+	status=0; \
+	python3 tests/unit/pixel/run.py || status=1; \
+	bash tests/unit/tile/run.sh || status=1; \
+	exit $$status
 
 # the one-engine tile: the pixel path's unit bench with the solver's edge
 # timing, and the top bench with all slots full, then both on the two-table
