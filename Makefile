@@ -45,7 +45,7 @@ bench: $(ECO_DESIGNS)
 
 # the tile's snapshot bench, then the same bench expecting the snapshot at the
 # request's fall, which must fail
-snapshot:
+snapshot: $(ECO_DESIGNS)
 	bash tests/snapshot/run.sh +seed=1 "+seed=2 +windows=24" "+seed=3 +windows=24" "+seed=5 +windows=24"
 
 # the snapshot registers of the tile, the feeder and the collector held while
