@@ -5,20 +5,15 @@ Trachyte-MLE is delivered to the chip as one hard macro, ``mle_top``, in IHP
 SG13G2. The four fitting tiles (``mle_tile``) and the sixteen SRAMs are
 inside it and need no handling at the chip level, though the views of both
 levels are delivered. The block's ports, registers and protocols are
-specified in ``interface.rst``. Release 1.3 is not signed off, because the
+specified in ``interface.rst``. Release 1.4 is not signed off, because the
 tile's mutation score and cell area stay open (see the README).
 
 Figures taken from a layout name the run that made it. The present figures
-come from run 008 (``runs/008_release_1_3.rst``). Its base was built at both
-levels with spare cells by the flow of commit 0723156 from the RTL frozen at
-commit f0282ab, and the change of ``fits_flagged`` was then made on the base
-as the metal-only ECO of commit a9d2be4. Release 1.3 ships the ECO's
-layouts. The top's own layout is the same in the base and after the ECO,
-so the top's sign-off figures (static drop, block power and the top's own
-timing) are those of the base top's whole sign-off of run 008. Figures of
-run 007 (``runs/007_release_1_2.rst``) are labelled so. The pin and supply tables are generated
-from the block's abstract by ``make pin-table`` and are refreshed with the
-layout.
+come from run 009 (``runs/009_release_1_4.rst``), whose layouts were built
+at both levels with spare cells by the flow of commit 9dc8b57 from the RTL
+of the same commit, and which release 1.4 ships. The pin and supply tables
+are generated from the block's abstract by ``make pin-table`` and are
+refreshed with the layout.
 
 Placement
 ---------
@@ -32,7 +27,7 @@ formatter. The block is characterized as built, without rotation or mirror.
 =======================  ===================================================
 item                     value
 =======================  ===================================================
-outline                  6,346.56 x 2,116.80 um (run 008)
+outline                  6,346.56 x 2,116.80 um (run 009)
 core                     3.84 um inside the west and east edges, 3.78 um
                          inside the south and north edges
 signal pins              261, on Metal3, 0.2 um wide and 1 um deep at the
@@ -186,13 +181,13 @@ budget and must be budgeted by the chip.
 level  share of the 3% limit  run  ``VDD`` drop at     ``VSS`` drop at
                                    sign-off            sign-off
 =====  =====================  ===  ==================  ==================
-top    1% (12 mV)             008  0.161% (1.93 mV)    0.159% (1.90 mV)
-tile   2% (24 mV)             008  0.044% (0.531 mV)   0.061% (0.736 mV)
+top    1% (12 mV)             009  0.170% (2.04 mV)    0.165% (1.97 mV)
+tile   2% (24 mV)             009  0.048% (0.578 mV)   0.064% (0.769 mV)
 =====  =====================  ===  ==================  ==================
 
 The top's drops are estimates, because sign-off takes the tiles as
 abstracts there. The drops of both levels are those of the sign-off of run
-008's base.
+009.
 
 The power figures below are those of the sign-off power check, at the
 typical corner (1.20 V, 25 C) with typical parasitics. Their activity is the
@@ -201,18 +196,17 @@ cycles of ``clk`` at 155 MHz, over 91.9 us of simulated time. Each tile
 counts with the power of its own sign-off run on the same workload.
 
 =================================  ========  ========
-part                               run 007   run 008
+part                               run 008   run 009
 =================================  ========  ========
-one tile                           121.9 mW  126.7 mW
-four tiles                         488 mW    507 mW
+one tile                           126.7 mW  125.1 mW
+four tiles                         507 mW    500 mW
 sixteen SRAMs                      10 mW     10 mW
-top's own cells (by difference)    30 mW     30 mW
-block                              528 mW    547 mW
+top's own cells (by difference)    30 mW     31 mW
+block                              547 mW    541 mW
 =================================  ========  ========
 
-The tile of run 008 draws 4.8 mW more than run 007's, for the clock pins of
-its 224 spare flops and its rebuilt clock tree. At 1.2 V the block of run
-008 draws about 0.46 A on average over the workload.
+At 1.2 V the block of run 009 draws about 0.45 A on average over the
+workload.
 
 Clocks
 ------
@@ -229,7 +223,7 @@ ring_clk    40 ns, 25 MHz           40 ns, 25 MHz            1.2 / 0.05 ns
 
 The insertion delay from each clock pin to the block's registers (the tiles'
 included) is given below, from the delivered netlists and parasitics of run
-008, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The tile's
+009, with ``sg13g2_buf_4`` driving the pin and the 5% derates. The tile's
 rows are measured in the same way from the tile's own clock pins in its
 views. The registers are the flops, spare flops included, and the latches of
 the tiles' stores. The mean is midway between the early and late arrival of
@@ -242,20 +236,20 @@ SRAMs'.
 level  clock       corner  registers  mean (ns)  earliest    latest
                                                  (ns)        (ns)
 =====  ==========  ======  =========  =========  ==========  ==========
-block  clk         slow    65,476     4.468      4.056       4.870
-block  clk         fast    65,476     1.772      1.613       1.921
-block  ring_clk    slow    5,203      2.370      2.183       2.571
-block  ring_clk    fast    5,203      1.020      0.936       1.097
-tile   clk         slow    15,632     1.955      1.738       2.204
-tile   clk         fast    15,632     0.804      0.728       0.895
-tile   ring_clk    slow    1,219      1.102      1.018       1.201
-tile   ring_clk    fast    1,219      0.461      0.428       0.498
+block  clk         slow    65,510     4.519      4.110       4.914
+block  clk         fast    65,510     1.786      1.628       1.938
+block  ring_clk    slow    5,187      1.975      1.773       2.132
+block  ring_clk    fast    5,187      0.871      0.805       0.939
+tile   clk         slow    15,639     1.987      1.755       2.216
+tile   clk         fast    15,639     0.812      0.715       0.901
+tile   ring_clk    slow    1,215      1.053      0.967       1.142
+tile   ring_clk    fast    1,215      0.445      0.414       0.478
 =====  ==========  ======  =========  =========  ==========  ==========
 
-Against run 007 the block's mean arrival of ``ring_clk`` is 0.45 ns later at
-the slow corner and 0.17 ns later at the fast one, and that of ``clk``
-within 0.01 ns. The top's clock trees were built again in run 008. The ECO
-touches no clock net.
+Against run 008 the block's mean arrival of ``ring_clk`` is 0.40 ns earlier
+at the slow corner and 0.15 ns earlier at the fast one, and that of ``clk``
+0.05 ns later at the slow corner and 0.01 ns later at the fast one. Both
+levels' clock trees were built again in run 009.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip's tree should therefore take the
@@ -386,16 +380,16 @@ Test
 Every flop is a scan flop. The chains run west to east through the feeder,
 the four tiles and the collector, from ``scan_in`` and ``scan_ring_in`` on
 the west edge to ``scan_out`` and ``scan_ring_out`` on the east edge. The
-lengths below are those of the stitching of run 008, the same as in run 007
-(``scan_chains.txt`` of each level), the top's part plus four times the
-tile's.
+lengths below are those of the stitching of run 009 (``scan_chains.txt`` of
+each level), the top's part plus four times the tile's.
 
 ============================  ========  ================================
 chains                        clock     length (flops)
 ============================  ========  ================================
-1, 2, 4, 7, 8, 11, 13, 14     clk       2,693
-0, 3, 5, 6, 9, 10, 12, 15     clk       2,694
-ring                          ring_clk  1,059
+0                             clk       2,690
+12, 14                        clk       2,693
+all other                     clk       2,694
+ring                          ring_clk  1,075
 ============================  ========  ================================
 
 The tiles' stores are latch arrays, and their latches (6,396 in each tile)
@@ -413,7 +407,7 @@ In ``test_mode`` the reset synchronizers pass the reset ports straight
 through, so the tester controls every reset. The clock gates take their test
 enable from ``scan_en``, so every gated flop shifts, and every latch word is
 open and follows its write register. A full load of the ``clk`` chains takes
-2,694 shift cycles (108 us at 25 MHz), and of the ring chain 1,059 (42 us).
+2,694 shift cycles (108 us at 25 MHz), and of the ring chain 1,075 (43 us).
 A latch word is tested by two capture cycles, one that writes it through
 its enable and one that reads it through its read multiplexer into a scan
 flop. Only the functional and shift modes are timed. A capture cycle
@@ -554,11 +548,11 @@ Read-back
 ---------
 
 ``make views`` reads each view back once and fails when a read fails. The
-report is ``build/eco/views/reports/readback.txt``. The figures below are
-from the views of run 008's layouts after the ECO, and no read failed.
+report is ``build/views/reports/readback.txt``. The figures below are from
+the views of run 009's layouts, and no read failed.
 
 =========  ============================================  ================================
-view       read by                                       result (run 008)
+view       read by                                       result (run 009)
 =========  ============================================  ================================
 LEF        a fresh database, with the kit's technology   both levels read, sizes and pins
            and cell LEFs, and for the top the SRAM's     as in the layout
@@ -583,27 +577,26 @@ tiles.
 comparison                         corner  setup, largest   hold, largest
                                            difference       difference
 =================================  ======  ===============  ===============
-tile model, 521 ports              slow    -0.004 ns        +0.003 ns
-tile model, 521 ports              fast    -0.003 ns        +0.002 ns
-tile model in the top, 30 edges    slow    -0.006 ns        +0.002 ns
-tile model in the top, 30 edges    fast    -0.004 ns        0.000 ns
-top model, 255 ports               slow    -0.011 ns        -0.006 ns
-top model, 255 ports               fast    -0.003 ns        -0.002 ns
+tile model, 521 ports              slow    -0.006 ns        +0.003 ns
+tile model, 521 ports              fast    -0.005 ns        +0.002 ns
+tile model in the top, 30 edges    slow    -0.002 ns        -0.002 ns
+tile model in the top, 30 edges    fast    -0.001 ns        -0.001 ns
+top model, 255 ports               slow    -0.010 ns        -0.006 ns
+top model, 255 ports               fast    -0.002 ns        -0.002 ns
 =================================  ======  ===============  ===============
 
-A difference is the model's slack minus the netlist's. The top model's
-largest setup difference (``res_data[50]``) is its only one over 10 ps. The
-typical models agree as closely. The reset ports are left out of the table,
+A difference is the model's slack minus the netlist's, and none exceeds 10
+ps. The typical models agree as closely. The reset ports are left out of the table,
 because the models carry no maximum-delay bound for them. Their recovery
 arcs read up to 1.8 ns (tile) and 4.2 ns (top) more setup slack than the
 bounded netlist paths at the slow corner.
 
 With the delivered constraints, netlists and parasitics the whole block
 (flat) has 0.000 ns of setup slack at the slow corner, where the tiles'
-latches borrow, and 0.119 ns of hold slack at the fast one, in the
-functional and the shift mode alike (run 008). At the top's sign-off, its
-own paths with the tiles' models have 0.931 ns of setup slack at the slow
-corner and 0.129 ns of hold slack at the fast one (run 008). These top
+latches borrow, and 0.106 ns of hold slack at the fast one, in the
+functional and the shift mode alike (run 009). At the top's sign-off, its
+own paths with the tiles' models have 0.718 ns of setup slack at the slow
+corner and 0.130 ns of hold slack at the fast one (run 009). These top
 figures rest on the tiles' abstracts and are estimates, as is the top's
 static drop. The flat figures are not. The tile views that the
 flow writes for the top take the same corner parasitics as the delivered
