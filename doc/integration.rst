@@ -423,20 +423,15 @@ Physical verification
 ---------------------
 
 Sign-off runs the kit's DRC and LVS decks on the final GDS of each level,
-the top with the tiles and the SRAMs as black boxes, and both levels pass
-them in run 007. Both levels of run 008 pass them, in the base's whole
-sign-off and in the ECO's release runs.
+the top with the tiles and the SRAMs as black boxes, and both levels of run
+009 pass them, in the whole and in the release runs.
 
 A release of over 10,000 cells leaves the kit's extra rules out, so they
-are run on the ECO's final GDS with ``--only decks`` and
+are run on each level's final GDS with ``--only decks`` and
 ``signoff/mle_tile_extra_rules.toml`` or ``signoff/mle_top_extra_rules.toml``.
-The top's run needs the ECO tile's sign-off report, which lets the tiles
-stand as black boxes. In run 008 the top passed drc (862 rules) and lvs,
-and the tile passed lvs and drc. At the top, sign-off sets aside eight
-M3.d markers, two in each tile, 3.485 um from its west edge at 1,371.285
-and 1,424.215 um up. They mark a Metal3 polygon that has 0.1449 um2 in the
-tile's GDS, over the rule's 0.144, and that the black box trims to 0.71 x
-0.20 um (0.142 um2).
+The top's run needs the tile's sign-off report, which lets the tiles stand
+as black boxes. In run 009 the tile passed lvs and drc, and the top passed
+lvs and drc (862 rules) with no marker outside the memories.
 
 The tile's abstract carries the antenna areas of its pins, so the top's
 router repairs nets across the tile's edge as its own. A stricter copy of

@@ -25,15 +25,17 @@ run  level   stage reached   WNS (ns)   TNS (ns)   hold (ns)   overflow        D
 008  tile    ECO sign-off    0.000      0          +0.105      0               0      1.89 mm2
 008  top     sign-off        +0.931     0          +0.129      0               0      0.32 mm2
 008  top     ECO sign-off    +0.931     0          +0.129      0               0      0.32 mm2
+009  tile    sign-off        0.000      0          +0.099      0               0      1.89 mm2
+009  top     sign-off        +0.718     0          +0.130      0               0      0.32 mm2
 ===  ======  ==============  =========  =========  ==========  ==============  =====  ===========
 
 Records: ``001_first_layouts.rst``, ``002_tile_signoff_1.rst``,
 ``003_final_signoff.rst``, ``004_new_outlines_signoff.rst``,
 ``005_release_1_0.rst``, ``006_release_1_1.rst``, ``007_release_1_2.rst``,
-``008_release_1_3.rst``. The tile WNS of runs 007 and 008 is that of the
-paths into its latches, which borrow time up to zero slack; the worst flop
-path has +0.101 ns in run 007 and +0.333 ns in run 008 (``make
-latch-borrow``). Run 004's top DRC count
-is that of its run on the second build, at commit 63253c4 (rule NW.b1).
-``signoff.csv`` holds the main figures of the last recorded sign-off of
-each level, which sign-off's ``record`` check compares later runs with.
+``008_release_1_3.rst``, ``009_release_1_4.rst``. The tile WNS of runs 007
+to 009 is that of the paths into its latches, which borrow time up to zero
+slack; the worst flop path has +0.101 ns in run 007, +0.333 ns in run 008
+and +0.316 ns in run 009 (``make latch-borrow``). Run 004's top DRC count is
+that of its run on the second build, at commit 63253c4 (rule NW.b1).
+``signoff.csv`` holds the main figures of the last recorded sign-off of each
+level, which sign-off's ``record`` check compares later runs with.
