@@ -233,6 +233,18 @@ marker; the eight M3.d markers of run 008 at the tile box's edge are gone.
 The wells deck gives the 1,040 NW.b1 markers inside the memories of banks
 0 and 3 that sign-off sets aside, as in runs 007 and 008.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit c0c289c with an empty HOME (144
+minutes, exit status 0), beside the release runs and the extra rules::
+
+    failed as signoff/pending lists: proofs mutants-tile
+    19 passed, 2 failed
+
+A first clone, of commit 6e3ed85, was stopped after its ``snapshot`` step
+failed, as described above.
+
 Before and after
 ----------------
 

@@ -14,61 +14,54 @@ after its dispatch.
 
 The routed top, 6,346.56 x 2,116.80 um: the sixteen SRAMs in four upright
 bank columns at the west end, the four tiles, and the collector at the east
-end (run 008).
+end (run 009).
 
 ## Status
 
-The block is **not signed off**. Both levels are routed to GDS from committed
-scripts with spare cells in their base layers, and the change of
-`fits_flagged` (register 0x13) is made on them as a metal-only ECO, whose
-layouts ship as release 1.3. Every target of the specification below is met
-except two items of the tile: its mutation score (25 of the tile's 30
-mutants are caught, against at least 26) and its cell-area target
-(1,889,800 um2 with the spares, against 1,677,000). The tile's sign-off
-therefore ends `SIGNOFF OPEN` and its release run `SIGNOFF FAIL`, and the
-top, whose `levels` check follows the tile's verdict, cannot pass either.
-At the top, sign-off's `[frozen]` check cannot judge the ECO's unchanged
-layout, and an own check stands in (`signoff/pending`).
+The block is **not signed off**. Both levels are routed to GDS from
+committed scripts, with spare cells, from the RTL of commit 9dc8b57, which
+holds the count of `fits_flagged` (register 0x13), the edge-table store of
+the one-engine tile and the snapshot registers that a stale acknowledge
+leaves alone. These layouts ship as release 1.4. Every target of the
+specification below is met except two items of the tile: its mutation
+score (25 of the tile's 30 mutants are caught, against at least 26) and its
+cell-area target (1,885,860 um2 with the spares, against 1,677,000). The
+tile's sign-off therefore ends `SIGNOFF OPEN`, and the top's `levels`
+check, which follows the tile's verdict, cannot pass either.
 
-The figures come from run 008 (`runs/008_release_1_3.rst`): the base built
-by the flow of commit 0723156 from the RTL frozen at commit f0282ab, and
-the ECO of commit a9d2be4 on it, built again from an empty build folder at
-commit adb14ef. Sign-off figures are those of the ECO's release runs, which
-equal the base's whole runs, and the rest are the own checks on the ECO's
-layouts. `make signoff` on a clean checkout of commit 3e9d9d9, with an
-empty build folder and an empty HOME, built the same layouts (equal DEFs)
-and gave the same verdicts and figures, with every own check passing.
+The figures come from run 009 (`runs/009_release_1_4.rst`): the layouts
+built by the flow of commit 9dc8b57 on 2026-12-25, sign-off's whole runs
+of both levels with `--record`, and the own checks on the same layouts.
 
-| target | required | measured (run 008) | state |
+| target | required | measured (run 009) | state |
 | --- | --- | --- | --- |
-| compute clock, slow corner | 6.45 ns | setup 0.000 ns at the tile (latches borrow within their bounds, largest 1.538 ns; worst path through a latch +0.557 ns, `make latch-borrow`), +0.931 ns (top) | met |
-| hold, fast corner | >= 0 | +0.105 ns (tile), +0.129 ns (top) | met |
-| ring clock | 40 ns, asynchronous | in the slack above; crossings pass | met |
-| modes | func and shift, full scan, clock gating | 16 chains on clk (2,693 to 2,694 flops), 1 on ring_clk (1,059), every chain flushed (`make check-scan`); the stores' 6,396 latches are tested through their write registers and read multiplexers; the spare flops stand outside the chains | met |
+| compute clock, slow corner | 6.45 ns | setup 0.000 ns at the tile (latches borrow within their bounds, largest 1.472 ns in the compute domain; worst path through a latch +0.458 ns, `make latch-borrow`), +0.718 ns (top) | met |
+| hold, fast corner | >= 0 | +0.099 ns (tile), +0.130 ns (top) | met |
+| ring clock | 40 ns, asynchronous, clk at least four times as fast | in the slack above; crossings pass | met |
+| modes | func and shift, full scan, clock gating | 16 chains on clk (2,690 to 2,694 flops), 1 on ring_clk (1,075), every chain flushed (`make check-scan`); the stores' 6,396 latches are tested through their write registers and read multiplexers; the spare flops stand outside the chains | met |
 | sustained throughput | 275 cycles a fit | 275 (bench `workload`, FIGURE cycles_per_fit) | met |
 | fit latency | <= 3,300 cycles, one value | 3,282, spread 0 (FIGURE fit_latency_cycles, fit_latency_spread_cycles) | met |
-| tile size | 131,000 cells planned | 115,301 synthesized (base), 114,885 (the ECO's patched RTL) | met |
-| tile cell area | <= 1,677,000 um2 | 1,889,800 um2 with 27,434 um2 of spare cells (sign-off's cell_area_um2; run 007 1,860,800) | open |
-| tile power, workload | <= 134 mW | 126.7 mW (sign-off's power_mw, typical corner; run 007 121.9) | met |
-| spare cells | 1 to 2% of each level's cell area | 1.47% of the tile (112 clusters), 1.67% of the top (22 clusters) | met |
-| ECO, metal only | no cell added or moved, at most 6 nets rerouted | 0 cells added, removed, resized or moved, 3 nets rerouted, Via4 to TopMetal2 and every base layer unchanged (sign-off's frozen, tile); the top's DEF, netlist and SDC unchanged (`make check-top-unchanged`, since sign-off's frozen refuses the unchanged top) | met at the tile, open at the top (tool) |
-| ECO equivalence | patched layout equal to the patched RTL | sign-off's equiv and rtl pass on the ECO's tile | met |
-| tile outline | die <= 3,310,000 um2 | 1,353.12 x 2,067.66 um, 2,797,790 um2 (sign-off's die_area_um2) | met |
+| one-engine tile | every fit right, <= 6,300 cycles | `make engines`: every fit right with all slots full, 6,258 cycles, spread 0, 539 cycles a fit | met |
+| tile size | 131,000 cells planned | 114,618 synthesized | met |
+| tile cell area | <= 1,677,000 um2 | 1,885,860 um2 with 27,434 um2 of spare cells (sign-off's cell_area_um2; run 008 1,889,800) | open |
+| tile power, workload | <= 134 mW | 125.1 mW (sign-off's power_mw, typical corner; run 008 126.7) | met |
+| spare cells | 1 to 2% of each level's cell area | 1.45% of the tile (112 clusters), 1.68% of the top (22 clusters) | met |
+| tile outline | die <= 3,310,000 um2 | 1,353.12 x 2,067.66 um, 2,797,792 um2 (sign-off's die_area_um2) | met |
 | top outline | die <= 15,510,000 um2, about three times as long as tall | 6,346.56 x 2,116.80 um, 13,434,398 um2 (sign-off's die_area_um2), 3.0 | met |
-| utilization, tile | 68% | 68.1% | met |
+| utilization, tile | 68% | 67.9% | met |
 | utilization, top regions | 62% | 61.8% | met |
 | channels between tiles | <= 15 um | 14.88 um | met |
 | east/west pin offset | 0 | 0 um | met |
-| skew, all compute flops | <= 0.6 ns | 0.377 ns slow, 0.140 ns fast (flat, sign-off parasitics); neighbouring tiles 0.029 ns against 0.15 | met |
-| flat timing, top with four tiles | >= 0 | setup 0.000 ns slow (latches), hold +0.072 ns fast | met |
-| SRAM clock lead | >= 1.2 ns slow, 0.5 ns fast | 1.842 ns, 0.580 ns (flow, clock tree stage) | met |
-| hold buffers | < 2% of cell area | 0.09% (tile), 1.16% (top) | met |
-| static IR drop | 3% (2% tile, 1% top) | 0.061% (tile), 0.161% (top), supplies ideal at the pins | met |
-| power, block | reported | 547.0 mW the block (typical corner) | reported |
+| skew, all compute flops | <= 0.6 ns | 0.385 ns slow, 0.143 ns fast (flat, sign-off parasitics); neighbouring tiles 0.131 ns against 0.15 | met |
+| flat timing, top with four tiles | >= 0 | setup 0.000 ns slow (latches), hold +0.099 ns fast | met |
+| SRAM clock lead | >= 1.2 ns slow, 0.5 ns fast | 1.907 ns, 0.635 ns (flow, clock tree stage) | met |
+| hold buffers | < 2% of cell area | 0.12% (tile), 1.09% (top) | met |
+| static IR drop | 3% (2% tile, 1% top) | 0.064% (tile), 0.170% (top), supplies ideal at the pins | met |
+| power, block | reported | 540.9 mW the block (typical corner) | reported |
 | DRC, LVS, main rules | clean | 0 markers and LVS pass at both levels | met |
-| DRC, kit's extra rules | clean | drc 3 of 3 and lvs 9 of 9 on the ECO's tile, drc 3 of 3 (862 rules) and lvs 11 of 11 at the top with the tiles as black boxes (`--only decks`, `extra_rules` on, `runs/008_release_1_3.rst`) | met |
+| DRC, kit's extra rules | clean | drc 3 of 3 and lvs 9 of 9 at the tile, drc 3 of 3 (862 rules) and lvs 11 of 11 at the top with the tiles as black boxes (`--only decks`, `extra_rules` on, `runs/009_release_1_4.rst`) | met |
 | global route | no overflow | 0 at both levels | met |
-| mutation score | 26 of 30 (85%) | 25 of 30 (tile, base and ECO), 28 of 30 (top) | open at the tile |
+| mutation score | 26 of 30 (85%) | 25 of 30 (tile), 27 of 30 (top) | open at the tile |
 
 Open items stand in `signoff/pending`, each with its best figure, cause and
 attempts. The tile's five surviving mutants change no output for any input
@@ -82,103 +75,95 @@ lengthen, so the row starts with `tool:`. The proof of survivor 1 gives no
 answer within 300 s and stands as a listed miss under `proofs`. The cell
 area misses its target after three attempts (`doc/recovery.rst`, Result):
 the arithmetic that the fit needs is 61% of the tile, and the spare cells
-add 1.5%. The ECO's release run draws the same survivors from the patched
-RTL.
+add 1.5%.
 
-The control draw leaves 95 and 104, which change no output from reset
-(`runs/007_release_1_2.rst`), and the bench `tests/snapshot/` (`make
-snapshot`, an extra bench of the tile's sign-off, now in four runs that
-time 77 refreshes next to a fit) catches 106, a snapshot retaken after the
-acknowledge. Control mutants are 18 of 20 with it and 17 of 20 with the
-locked bench alone, which is what a release counts, so 106 survives in the
-ECO's release run.
+The tile's control draw (18 of 20) leaves 95, which changes no output from
+reset (`runs/007_release_1_2.rst`), and 103, engine 1's first-pixel flag
+inverted after an enter, which sign-off's benches do not reach and the
+pixel path's unit bench catches (`make unit`, a sum of the first pass reads
+0). The top's draw leaves 13 (the stale flag's clear taken without the
+request), which sign-off's benches do not reach because they assert no
+compute reset during a handshake; `make snapshot-reset` fails on it (an
+apply reads done without a copy).
 
-`.ci/run` on a clean clone of commit 163e3b6 with an empty HOME, on a new
-machine, took 135 minutes beside a run of `make signoff`: 17 steps passed
-(the model, the snapshot bench, `make eco-bench`, sign-off's design, bench
-and coverage checks on the base and the design and bench checks on the ECO
-at both levels, synthesis, the flow and its results at both levels, the
-early checks, `make equiv`, the floorplan check and the top's mutants) and
-2 failed as `signoff/pending` lists (the unit proofs and the tile's
-mutants).
+`.ci/run` on a clean clone of commit c0c289c with an empty HOME took 144
+minutes beside the release runs and the kit's extra rules: 19 steps passed
+(the model, the snapshot bench, the snapshot registers under compute
+resets, the testbench copy and its patched benches, the one-engine tile,
+the unit benches, sign-off's design, bench and coverage checks at both
+levels, synthesis, the flow and its results at both levels, the early
+checks, `make equiv`, the floorplan check and the top's mutants) and 2
+failed as `signoff/pending` lists (the unit proofs and the tile's mutants).
+Later commits change only documents and `runs/`.
 
 ![tile placement by unit](runs/mle_tile_units.png)
 
-The base tile's placement (run 008), cells coloured by unit and the 112
-spare clusters in white (`make picture-tile-units`): the solver in the
-south, the pixel engines and sums in the east half around the start
-estimate, the edge unit and the settings in the north-west, the bus
-registers behind the west pins, and the latch words of the pixel store and
-the edge tables in grey between them. The routed tile and the top's west
-region after the ECO are drawn by `make picture-tile-routed` and `make
-picture-top-west` (`runs/mle_tile_routed.png`, `runs/mle_top_west.png`).
+The tile's placement (run 009), cells coloured by unit and the 112 spare
+clusters in white (`make picture-tile-units`): the solver in the south, the
+pixel engines and sums in the east half around the start estimate, the
+edge unit and the settings in the north-west, the bus registers behind the
+west pins, and the latch words of the pixel store and the edge tables in
+grey between them. The routed tile and the top's west region are drawn by
+`make picture-tile-routed` and `make picture-top-west`
+(`runs/mle_tile_routed.png`, `runs/mle_top_west.png`).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 ships the layouts of the `fits_flagged` ECO of run 008: the base
-built by the flow of commit 0723156 from the RTL frozen at commit f0282ab,
-with spare cells at both levels, and the ECO of commit a9d2be4 on it
-(`eco/`, `make change`). Register 0x13 now counts fits flagged `singular` or
-`non_finite` alone (`doc/interface.rst`). The ECO re-ties two inputs of one
-gate in the tile to a spare tie-low net and reroutes three nets; no cell is
-added, removed or moved. It is **not signed off**:
+Release 1.4 ships the layouts of run 009, built by the flow of commit
+9dc8b57 from the RTL of the same commit. Against release 1.3 it mends two
+defects of the RTL. With `ENGINES = 1` each slot now has an edge table of
+its own, so every fit of the one-engine tile is right with all slots
+occupied; the two-engine netlist is unchanged. After a compute reset during
+a handshake, a stale acknowledge no longer reloads the snapshot registers
+while the ring side may take them, and the tile's `defaults` and stale
+flags cross as levels (`doc/interface.rst`, Resets). The count of
+`fits_flagged` that release 1.3 made as a metal-only ECO is now in the RTL,
+and the ECO's scripts in `eco/` apply only to the sources of commit 163e3b6.
+It is **not signed off**:
 
-- the base tile's whole run ends `SIGNOFF OPEN` (27 passed; open: mutants,
-  goals);
-- the ECO tile's `signoff run --release` ends `SIGNOFF FAIL` (28 passed,
-  frozen, equiv, rtl and record among them; failed: mutants, 25 of 30, and
-  goals, the cell area);
-- the base top's whole run ends `SIGNOFF OPEN` (29 passed; open: levels,
-  which follows the tile);
-- the ECO top's `signoff run --release` ends `SIGNOFF FAIL` (29 passed,
-  record among them; failed: levels, which follows the tile's release, and
-  frozen and goals, which sign-off cannot judge on the top's unchanged
-  layout, so they stand as `tool:` rows in `signoff/pending`).
-
-`make signoff` from a clean checkout of commit 3e9d9d9 (3 h 51 min, empty
-build folder and HOME) ran the four runs without `--release`: base tile
-`SIGNOFF OPEN` (27 passed; open: mutants, goals), base top `SIGNOFF OPEN`
-(30 passed; open: levels), ECO tile `SIGNOFF OPEN` (28 passed; open:
-mutants, goals) and ECO top `SIGNOFF OPEN` (29 passed; open: frozen,
-levels, goals), each open item on its pending row, then `make
-check-floorplan` and the ten own checks, which all passed. Its layouts'
-DEFs equal run 008's byte for byte. `signoff lock` passes. On a new machine
-`make signoff` ran again at commit 163e3b6 from an empty build folder and
-HOME (4 h 18 min, beside CI) and gave the same verdicts, figures and open
-items, with the `record` check 18 of 18 in each run and every own check
-passing.
+- the tile's whole run with `--record` ends `SIGNOFF OPEN` (26 passed;
+  open: mutants, goals);
+- the tile's `signoff run --release` ends `SIGNOFF FAIL` (27 passed,
+  record 18 of 18 among them; failed: mutants, 25 of 30, and goals, the
+  cell area);
+- the top's whole run with `--record` ends `SIGNOFF OPEN` (29 passed; open:
+  levels, which follows the tile);
+- the top's `signoff run --release` ends `SIGNOFF FAIL` (30 passed, record
+  18 of 18 among them; failed: levels, because the tile's release fails).
 
 Items that stay open:
 
 - the tile's mutation score, 25 of 30 against 26, with the sign-off
   prover's fixed CPU limit, and the one survivor proof that gives no
   answer within 300 s (`signoff/pending`);
-- the tile's cell area, 1,889,800 um2 against 1,677,000 (`signoff/pending`,
+- the tile's cell area, 1,885,860 um2 against 1,677,000 (`signoff/pending`,
   `doc/recovery.rst`);
-- the ECO changes seven masks, not the five first planned: the freed pin of
-  `flags[1]` lay under that net's own Metal2 wire, so the net was routed
-  again below Metal4 and lost one Metal4 wire and two Via3
-  (`doc/design_review.rst`, E7);
-- no locked vector holds a fit flagged `non_finite`, which the reference
-  model sets only when the settings hold `N` near the largest
-  single-precision value. The ECO's own case `non_finite` does
-  (`make eco-bench`, `+test=non_finite`), but sign-off's runs of the ECO
-  do not include it;
-- the top's `[frozen]` check: sign-off stops with "frozen.start is the
-  final layout itself", because the ECO leaves the top's DEF byte for byte
-  as the base's, and it cannot read the base's database. `make
-  check-top-unchanged` stands in, on the DEF, netlist and SDC;
-- the ECO tile's release run counted control mutants 104 and 106 as hung,
-  at sign-off's CPU limit, on a loaded machine. The runs of `make signoff`,
-  alone on the machine, left 104 surviving and caught 106 in the base and
-  the ECO alike;
-- the control survivors 95 and 104 rest on reasoning;
+- the tile's control survivor 95 rests on reasoning, and the tile's 103
+  and the top's 13 are caught by the project's unit benches (`make unit`,
+  `make snapshot-reset`) but not by sign-off's;
+- at `ENGINES = 1` the locked bench bounds the workload's latency by
+  `30 P + 300` cycles, 6,180, which is below the schedule's 6,258 and the
+  requirement's 6,300, so it fails that run on that line alone; `make
+  engines` accepts that one error and holds the run to 6,300. The top bench
+  ran at `ENGINES = 1` in two of its twelve runs, in Verilator alone;
+- a simulator resolves every crossing at once, so `make snapshot-reset`
+  shows that the snapshot registers stand still while the ring side may
+  take them, not how a synchronizer settles;
 - the top's sign-off slack and static drop rest on the tiles' abstracts;
   the flat timing of the whole hierarchy is the project's own check;
 - the static drop is taken with supplies ideal at the block's pins, and the
-  power with activity from a run without cell delays;
-- the cycle behaviour of the changed modules against release 1.1 rests on
-  the testbenches (`make equiv-release`, `doc/recovery.rst`).
+  power with activity from a run without cell delays.
+
+## Release 1.3
+
+Release 1.3 is commit 1c075ba. It shipped the layouts of the `fits_flagged`
+ECO of run 008 (`runs/008_release_1_3.rst`): a base built by the flow of
+commit 0723156 from the RTL frozen at commit f0282ab, with spare cells at
+both levels, and the metal-only ECO of commit a9d2be4 on it. It was not
+signed off: the tile's release run ended `SIGNOFF FAIL` (failed: mutants,
+25 of 30, and goals, the cell area) and the top's `SIGNOFF FAIL` (failed:
+levels, and frozen and goals, which sign-off could not judge on the top's
+unchanged layout).
 
 ## Release 1.2
 
@@ -248,21 +233,23 @@ and equivalence tools and how each step uses them are described in
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the reference model's checks, the unit proofs, the tile's snapshot bench, the ECO's patched benches, sign-off's lock, design, bench and mutation checks at both levels, the flow at full size through detailed routing at both levels, the early sign-off checks, equivalence of the last netlists and the floorplan check |
-| `make bench` | the top-level testbench runs in Verilator and the four-state simulator |
+| `make ci` | the test command: the reference model's checks, the unit proofs, the tile's snapshot bench, the snapshot registers under compute resets, the patched benches, the one-engine tile, sign-off's lock, design, bench and mutation checks at both levels, the flow at full size through detailed routing at both levels, the early sign-off checks, equivalence of the last netlists and the floorplan check |
+| `make eco-src` | the copy of the sources under `build/eco/src` whose testbenches count `fits_flagged` as the RTL does (`eco/bench.patch`), which sign-off and `make bench` run |
+| `make bench` | the top-level testbench's runs, from the copy, in Verilator and the four-state simulator |
 | `make model` | the reference model's checks and the test vectors |
 | `make synth` | synthesis of both levels |
-| `make eco-tile eco-top` | the base: both levels to GDS with their spare cells, one stage at a time, with the repair stage on the routed layout |
-| `make change` | the `fits_flagged` ECO on the base's routed tile, the tile's views written again, and the top's GDS merged with the changed tile |
-| `make eco-bench` | the ECO's patched testbenches on the patched RTL, then on the frozen RTL, where they must fail on `fits_flagged` |
-| `make views` | the hand-off views of the ECO's layouts at both levels, and their read-back |
-| `make latch-borrow` | the latch stores' borrow by group and the worst paths through a latch on the base tile |
-| `make signoff` | both levels from a clean checkout to GDS, the ECO, then the sign-off command on the base and on the ECO at each level and the project's own checks on the ECO's layouts |
+| `make eco-tile eco-top` | both levels to GDS with their spare cells, one stage at a time, with the repair stage on the routed layout |
+| `make eco-bench` | the patched testbenches on the RTL, then on the RTL with the former count of every flagged fit, where they must fail on `fits_flagged` |
+| `make engines` | the one-engine tile: the pixel path's unit bench and the top bench with every slot full, then both on the two-table store, where they must fail |
+| `make snapshot-reset` | the snapshot registers of the tile, the feeder and the collector under a compute reset at each cycle of a handshake, then on two copies with the former loads, which must fail |
+| `make views` | the hand-off views of both levels' layouts, and their read-back |
+| `make latch-borrow` | the latch stores' borrow by group and the worst paths through a latch on the tile |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level and the project's own checks |
 | `make snapshot` | the tile's snapshot testbench, then the same bench expecting the snapshot at the request's fall, which must fail |
 | `make equiv-release` | each changed module of the tile against release 1.1's, from reset |
 | `make proofs` | proofs on the units that each of the tile's surviving mutants changes no output, with a bad-input run for each |
 | `make pictures` | pictures of the routed tile, the tile's placement by unit and the top's west region, into `build/pictures/` |
-| `make checks` | the project's own checks alone: flat timing, skew, utilization, channels, hold buffers, pin offset, four-state reset, scan flush, fit latency and the top's own layout against the base's after the ECO |
+| `make checks` | the project's own checks alone: flat timing, skew, utilization, channels, hold buffers, pin offset, four-state reset, scan flush and fit latency |
 
 Layout stages are redone when the content of their inputs changes, so a
 kept `build/` beside a new checkout rebuilds only what the changes reach.
