@@ -20,7 +20,6 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/pictures.mk
@@ -36,7 +35,7 @@ lint:
 	$(LINT) --top mle_top $(TOP_RTL)
 
 # testbench
-bench: $(ECO_DESIGNS)
+bench:
 	if [ -f tests/run_bench.sh ]; then \
 	  bash tests/run_bench.sh; \
 	else \
@@ -45,7 +44,7 @@ bench: $(ECO_DESIGNS)
 
 # the tile's snapshot bench, then the same bench expecting the snapshot at the
 # request's fall, which must fail
-snapshot: $(ECO_DESIGNS)
+snapshot:
 	bash tests/snapshot/run.sh +seed=1 "+seed=2 +windows=24" "+seed=3 +windows=24" "+seed=5 +windows=24"
 
 # the snapshot registers of the tile, the feeder and the collector held while
@@ -64,7 +63,7 @@ unit:
 # the one-engine tile: the pixel path's unit bench with the solver's edge
 # timing, and the top bench with all slots full, then both on the two-table
 # store, where they must fail
-engines: $(ECO_DESIGNS)
+engines:
 	bash tests/engines/run.sh
 
 # reference model: its own checks, and the committed vectors against a fresh run
@@ -96,7 +95,7 @@ equiv-top: $(TOP_NETLIST)
 # takes its views, then the own checks on the same layouts
 SIGNOFF_LAYOUTS = $(foreach level,tile top,$(call eco_results,$(level))/6_final.gds $(call eco_results,$(level))/6_final.def)
 
-signoff: $(SIGNOFF_LAYOUTS) $(TILE_VIEWS)/mle_tile.gds $(ECO_DESIGNS)
+signoff: $(SIGNOFF_LAYOUTS) $(TILE_VIEWS)/mle_tile.gds
 	status=0; \
 	signoff run signoff/mle_tile.toml --out build/signoff/mle_tile || status=1; \
 	signoff run signoff/mle_top.toml --out build/signoff/mle_top || status=1; \

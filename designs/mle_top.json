@@ -91,8 +91,8 @@
       "+test=ring_reset",
       "+test=bank_burst +seed=13",
       "+test=credit_release",
-      "+test=traffic +seed=17",
-      "+test=creep +seed=19"
+      "+test=creep +seed=19",
+      "+test=non_finite"
     ]
   },
   "spec": "doc/spec.rst",

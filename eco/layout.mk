@@ -2,6 +2,10 @@
 # of pins to re-tie, the trimmed wires of the nets that lose them, and the
 # route of the tie-low nets, in a flow variant of its own. The top keeps its
 # own layout and takes the changed tile's GDS and views.
+#
+# These rules run at commit 163e3b6, whose Makefile includes this file after
+# eco/eco.mk (ECO_BUILD and the sources' copy). The present Makefile includes
+# neither, and the layouts of release 1.4 need no ECO.
 CHANGE_VARIANT ?= change
 change_results = $(FLOW_BUILD)/results/ihp-sg13g2/$($(1)_DESIGN)/$(CHANGE_VARIANT)
 CHANGE_LAYOUT = $(ECO_BUILD)/layout

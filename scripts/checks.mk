@@ -81,7 +81,7 @@ check-scan:
 
 # the workload's log comes from the testbench in Verilator, which a clean
 # checkout has not run yet
-check-fit-latency: $(ECO_DESIGNS)
+check-fit-latency:
 	BENCH_ONLY=verilator bash tests/run_bench.sh
 	$(PYTHON) scripts/fit_latency.py $(FIT_LATENCY_LOG)
 

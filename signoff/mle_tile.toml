@@ -1,8 +1,6 @@
 include = ["signoff/mle_tile.limits.toml", "signoff/mle_tile_common.toml"]
 
-# the testbench as patched for the count of fits_flagged, in a copy of the
-# sources that make eco-src writes
-design = "build/eco/src/designs/mle_tile.json"
+design = "designs/mle_tile.json"
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/mle_tile/eco"
@@ -29,22 +27,21 @@ figure = "power_mw"
 max = 134
 
 # the tile alone, with refreshes timed just before fits leave it, so that a
-# snapshot retaken after the acknowledge shows in fits_done, in the patched
-# copy; seed 9 holds a fit flagged saturated and clamped, seed 3099 one
-# flagged saturated alone, and the three runs of 24 windows time 69
-# refreshes next to a fit
+# snapshot retaken after the acknowledge shows in fits_done; seed 9 holds a
+# fit flagged saturated and clamped, seed 3099 one flagged saturated alone,
+# and the three runs of 24 windows time 69 refreshes next to a fit
 [[extra_bench]]
 top = "mle_snapshot_tb"
-files = ["build/eco/src/tb/sg13g2_slgcp_1.sv", "build/eco/src/tests/snapshot/mle_snapshot_tb.sv"]
+files = ["tb/sg13g2_slgcp_1.sv", "tests/snapshot/mle_snapshot_tb.sv"]
 plusargs = ["+seed=1", "+seed=9", "+seed=3099", "+seed=2 +windows=24", "+seed=3 +windows=24", "+seed=5 +windows=24"]
 
-# the top bench's run of the case non_finite, whose vectors stand in the
-# copy alone: each tile gets a fit flagged non_finite, which fits_flagged
-# counts, and one flagged saturated and clamped, which it leaves out
+# the thirteenth of the top bench's runs, since the design holds twelve: the
+# sustained case under random result pauses, scratch writes, setting reads and
+# counter refreshes. It reaches no line or branch of the RTL that the twelve
+# leave out (run 009's coverage), and it runs with the others in make bench.
 [[extra_bench]]
 top = "mle_tb"
-files = ["build/eco/src/rtl/mle_bank.sv", "build/eco/src/rtl/mle_collector.sv", "build/eco/src/rtl/mle_dispatch.sv",
-  "build/eco/src/rtl/mle_feeder_regs.sv", "build/eco/src/rtl/mle_ingress.sv", "build/eco/src/rtl/mle_sram.sv",
-  "build/eco/src/rtl/mle_top.sv", "build/eco/src/rtl/mle_top_collector_regs.sv", "build/eco/src/tb/mle_tb_pkg.sv",
-  "build/eco/src/tb/sg13g2_slgcp_1.sv", "build/eco/src/tb/mle_tb.sv"]
-plusargs = ["+test=non_finite +cases=build/eco/src/tests/cases"]
+files = ["rtl/mle_bank.sv", "rtl/mle_collector.sv", "rtl/mle_dispatch.sv", "rtl/mle_feeder_regs.sv",
+  "rtl/mle_ingress.sv", "rtl/mle_sram.sv", "rtl/mle_top.sv", "rtl/mle_top_collector_regs.sv", "tb/mle_tb_pkg.sv",
+  "tb/sg13g2_slgcp_1.sv", "tb/mle_tb.sv"]
+plusargs = ["+test=traffic +seed=17"]

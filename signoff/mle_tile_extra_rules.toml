@@ -3,7 +3,7 @@
 name = "mle_tile"
 include = ["signoff/mle_tile.limits.toml", "signoff/mle_tile_common.toml"]
 
-design = "build/eco/src/designs/mle_tile.json"
+design = "designs/mle_tile.json"
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/mle_tile/eco"

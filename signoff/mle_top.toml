@@ -1,8 +1,6 @@
 include = ["signoff/mle_top.limits.toml", "signoff/mle_top_common.toml"]
 
-# the testbench as patched for the count of fits_flagged, in a copy of the
-# sources that make eco-src writes
-design = "build/eco/src/designs/mle_top.json"
+design = "designs/mle_top.json"
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/mle_top/eco"
@@ -19,10 +17,11 @@ gds = "$results/6_final.gds"
 [decks]
 extra_rules = false
 
-# the bench's run of the case non_finite, whose vectors stand in the copy
-# alone: each tile gets a fit flagged non_finite, which fits_flagged counts,
-# and one flagged saturated and clamped, which it leaves out
+# the thirteenth of the bench's runs, since the design holds twelve: the
+# sustained case under random result pauses, scratch writes, setting reads and
+# counter refreshes. It reaches no line or branch of the RTL that the twelve
+# leave out (run 009's coverage), and it runs with the others in make bench.
 [[extra_bench]]
 top = "mle_tb"
-files = ["build/eco/src/tb/mle_tb_pkg.sv", "build/eco/src/tb/sg13g2_slgcp_1.sv", "build/eco/src/tb/mle_tb.sv"]
-plusargs = ["+test=non_finite +cases=build/eco/src/tests/cases"]
+files = ["tb/mle_tb_pkg.sv", "tb/sg13g2_slgcp_1.sv", "tb/mle_tb.sv"]
+plusargs = ["+test=traffic +seed=17"]

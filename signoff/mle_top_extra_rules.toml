@@ -3,7 +3,7 @@
 name = "mle_top"
 include = ["signoff/mle_top.limits.toml", "signoff/mle_top_common.toml"]
 
-design = "build/eco/src/designs/mle_top.json"
+design = "designs/mle_top.json"
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/mle_top/eco"

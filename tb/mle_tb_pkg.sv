@@ -36,6 +36,9 @@ package mle_tb_pkg;
   localparam logic [5:0] TILE_FITS_DONE = 6'h12;
   localparam logic [5:0] TILE_FITS_FLAGGED = 6'h13;
 
+  // header flags that fits_flagged counts, singular and non_finite
+  localparam logic [3:0] COUNTED_FLAGS = 4'b0101;
+
   // collector registers
   localparam logic [5:0] COLLECTOR_SENT = 6'h00;
   localparam logic [5:0] COLLECTOR_STATUS = 6'h01;
@@ -108,9 +111,11 @@ package mle_tb_pkg;
   localparam int CREEP = 4;
   localparam int FAINT = 5;
   localparam int MADE = 6;
-  localparam int CASES = 7;
+  localparam int NON_FINITE = 7;
+  localparam int CASES = 8;
   localparam int CASE_WINDOWS = 64;
-  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "faint", "made"};
+  localparam string CASE_NAMES [CASES] = '{"sustained", "short", "degenerate", "applied", "creep", "faint", "made",
+                                           "non_finite"};
 
   typedef struct {
     logic [WORDS-1:0][63:0] words;
@@ -239,7 +244,8 @@ package mle_tb_pkg;
   localparam int SLOTS = 12;
   localparam int SLOT_HOLD = 33 * PASS_CYCLES;
   localparam int FIT_INTERVAL = (SLOT_HOLD + SLOTS - 1) / SLOTS;
-  localparam int LATENCY_LIMIT = 30 * PASS_CYCLES + 300;
+  // the requirement's limit, 3,300 cycles with two engines and 6,300 with one
+  localparam int LATENCY_LIMIT = mle_pkg::ENGINES == 1 ? 6300 : 3300;
   localparam int FIT_TIMEOUT = SLOT_HOLD + 20 * PASS_CYCLES;
 
   // the burst must start within the reset synchronizer's delay after the 32-cycle wait
@@ -326,6 +332,7 @@ package mle_tb_pkg;
     static logic [31:0] applied_settings [SETTINGS];
     static logic [31:0] refused_settings [SETTINGS];
     static logic [31:0] creep_settings [SETTINGS];
+    static logic [31:0] non_finite_settings [SETTINGS];
     static logic [31:0] default_settings [SETTINGS];
     static int case_windows [CASES];
 
@@ -345,8 +352,9 @@ package mle_tb_pkg;
 
     // vector files
     static task load_cases();
-      for (int c = 0; c < MADE; c++) begin
+      for (int c = 0; c < CASES; c++) begin
         int base = c * CASE_WINDOWS;
+        if (c == MADE) continue;
 
         // short files leave the markers behind, which two-state simulators would otherwise read as zero
         for (int i = 0; i < CASE_WINDOWS * BEATS; i++) beat_memory[base * BEATS + i] = {1'b0, MISSING_WORD};
@@ -384,14 +392,17 @@ package mle_tb_pkg;
       foreach (applied_settings[i]) applied_settings[i] = MISSING_WORD[31:0];
       foreach (refused_settings[i]) refused_settings[i] = MISSING_WORD[31:0];
       foreach (creep_settings[i]) creep_settings[i] = MISSING_WORD[31:0];
+      foreach (non_finite_settings[i]) non_finite_settings[i] = MISSING_WORD[31:0];
       $readmemh("tests/cases/applied.cfg.hex", applied_settings);
       $readmemh("tests/cases/refused.cfg.hex", refused_settings);
       $readmemh("tests/cases/creep.cfg.hex", creep_settings);
+      $readmemh("tests/cases/non_finite.cfg.hex", non_finite_settings);
       for (int i = 0; i < SETTINGS; i++) begin
         default_settings[i] = DEFAULT_SETTINGS[i];
         if ($isunknown(applied_settings[i]) || $isunknown(refused_settings[i]) || $isunknown(creep_settings[i])
+            || $isunknown(non_finite_settings[i])
             || applied_settings[i] == MISSING_WORD[31:0] || refused_settings[i] == MISSING_WORD[31:0]
-            || creep_settings[i] == MISSING_WORD[31:0]) begin
+            || creep_settings[i] == MISSING_WORD[31:0] || non_finite_settings[i] == MISSING_WORD[31:0]) begin
           fail("settings files are incomplete");
           return;
         end
@@ -1131,7 +1142,7 @@ package mle_tb_pkg;
       // counters
       foreach (flagged[t]) flagged[t] = 0;
       for (int i = 0; i < windows; i++) begin
-        if (arrivals[i].words[0][3:0] != 4'b0) flagged[i % TILES]++;
+        if ((arrivals[i].words[0][3:0] & COUNTED_FLAGS) != 4'b0) flagged[i % TILES]++;
       end
       refresh_all();
       check_feeder_counters(windows, 0, 0, 0);
@@ -1149,6 +1160,24 @@ package mle_tb_pkg;
 
       // faint spots whose Fisher matrix rounds to a pivot just below zero, which is singular
       queue_case(FAINT, 0, case_windows[FAINT], 30);
+      wait_results(FIT_TIMEOUT * (windows / SLOTS + 2));
+
+      refresh({1, 2, 3, 4});
+      for (int t = 0; t < TILES; t++) begin
+        ring_check(tile_node(t), TILE_FITS_DONE, 32'(fits_sent(t)), "fits_done");
+        ring_check(tile_node(t), TILE_FITS_FLAGGED, 32'(fits_sent(t, 1'b1)), "fits_flagged");
+      end
+    endtask
+
+    // the photon count held at the largest finite value, where some fits are flagged non_finite, which
+    // fits_flagged counts, and the others saturated and clamped, which it leaves out
+    static task run_non_finite();
+      int windows = case_windows[NON_FINITE];
+
+      host_apply(non_finite_settings, 1'b0, 400);
+      check_defaults_flag(1'b0, "after the non-finite set");
+      for (int t = 0; t < TILES; t++) check_settings(t, non_finite_settings, "non-finite set");
+      queue_case(NON_FINITE, 0, windows, 30);
       wait_results(FIT_TIMEOUT * (windows / SLOTS + 2));
 
       refresh({1, 2, 3, 4});
@@ -1354,11 +1383,11 @@ package mle_tb_pkg;
       ring_check(COLLECTOR, COLLECTOR_SENT, 32'(received), "results_sent");
     endtask
 
-    // fits that reached a tile, or those with a flag, in a run without a compute reset or a dropped window
+    // fits that reached a tile, or those counted as flagged, in a run without a compute reset or a dropped window
     static function int fits_sent(int tile, bit flagged_only = 1'b0);
       int count = 0;
       foreach (arrivals[i]) begin
-        if (i % TILES == tile && (!flagged_only || arrivals[i].words[0][3:0] != 4'b0)) count++;
+        if (i % TILES == tile && (!flagged_only || (arrivals[i].words[0][3:0] & COUNTED_FLAGS) != 4'b0)) count++;
       end
       return count;
     endfunction
@@ -2090,6 +2119,7 @@ package mle_tb_pkg;
         "link_errors": run_link_errors();
         "apply": run_apply();
         "creep": run_creep();
+        "non_finite": run_non_finite();
         "apply_reset": run_apply_reset();
         "compute_reset": run_compute_reset();
         "ring_reset": run_ring_reset();

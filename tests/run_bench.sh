@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
 # BENCH_RTL replaces the design's sources, and BENCH_ONLY=verilator or BENCH_ONLY=four-state runs one simulator.
-# The testbench and its vectors come from the copy that make eco-src writes, whose bench counts fits_flagged
-# as the RTL does, and the runs are those of the copy's top design.
+# The runs are the thirteen of tb/runs.txt: the top design's twelve and the run that sign-off makes as an
+# extra bench.
 set -u
 cd "$(dirname "$0")/.."
 
 root=$PWD
-copy=build/eco/src
 build=$root/build/bench
 logs=$build/logs
 period_ns=6.45
@@ -14,11 +13,6 @@ four_state_hook=$(realpath -m "${BENCH_FOUR_STATE_HOOK:-tools/bench_sim.sh}")
 only=${BENCH_ONLY:-both}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$logs"
-if [ ! -f "$copy/designs/mle_top.json" ]; then
-  echo "no testbench copy in $copy: run make eco-src"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
 
 # sources
 if [ -n "${BENCH_RTL:-}" ]; then
@@ -43,14 +37,18 @@ fi
   done
   echo "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  echo "$root/$copy/tb/sg13g2_slgcp_1.sv"
-  echo "$root/$copy/tests/models/sg13g2_dlhrq_1.sv"
-  echo "$root/$copy/tb/mle_tb_pkg.sv"
-  echo "$root/$copy/tb/mle_tb.sv"
+  echo "$root/tb/sg13g2_slgcp_1.sv"
+  echo "$root/tests/models/sg13g2_dlhrq_1.sv"
+  echo "$root/tb/mle_tb_pkg.sv"
+  echo "$root/tb/mle_tb.sv"
 } > "$build/files.f"
 
-mapfile -t runs < <(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' \
-  "$copy/designs/mle_top.json")
+mapfile -t runs < <(grep -v '^[[:space:]]*$' tb/runs.txt)
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "no run in tb/runs.txt"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 passed=0
 failed=0
 
@@ -95,7 +93,7 @@ if [ "$only" != four-state ]; then
       log=$logs/verilator_${name//[=,]/_}.log
       start=$EPOCHREALTIME
       # shellcheck disable=SC2086
-      (cd "$copy" && timeout 600 "$build/verilator/mle_tb" $plusargs +period_ns=$period_ns) > "$log" 2>&1
+      (timeout 600 "$build/verilator/mle_tb" $plusargs +period_ns=$period_ns) > "$log" 2>&1
       report verilator "$name" "$log" $? "$(elapsed "$start")"
     done
     printf 'verilator runs %.1f s together\n' "$(elapsed "$total")"
@@ -117,7 +115,7 @@ if [ "$only" != verilator ]; then
     start=$EPOCHREALTIME
     if [ -x "$four_state_hook" ]; then
       # shellcheck disable=SC2086
-      (cd "$copy" && timeout 1800 "$four_state_hook" "$build/files.f" "$build/four_state_cache" $plusargs \
+      (timeout 1800 "$four_state_hook" "$build/files.f" "$build/four_state_cache" $plusargs \
         +period_ns=$period_ns) > "$log" 2>&1
       status=$?
     else

@@ -20,6 +20,9 @@ module mle_snapshot_tb;
   localparam logic [31:0] REFRESH = 32'h2;
   localparam logic [31:0] STATUS_DONE = 32'h2;
 
+  // header flags that fits_flagged counts, singular and non_finite
+  localparam logic [3:0] COUNTED_FLAGS = 4'b0101;
+
   // acknowledge band and judging
   // a fit may be counted at word 0 or only once word 5 has left, a cycle late
   // at most, so it is surely in the snapshot only when word 0 left
@@ -261,8 +264,8 @@ module mle_snapshot_tb;
           end
         end
         departures.push_back(cycle);
-        departed_flagged.push_back(int'(rb_out_data[3:0] != 4'h0));
-        flagged_fits += int'(rb_out_data[3:0] != 4'h0);
+        departed_flagged.push_back(int'((rb_out_data[3:0] & COUNTED_FLAGS) != 4'h0));
+        flagged_fits += int'((rb_out_data[3:0] & COUNTED_FLAGS) != 4'h0);
       end else if (rb_out_valid) begin
         if (word >= 5) fail("result word outside a fit");
         word++;

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # each argument holds the plusargs of one run ("+seed=2 +windows=24"), and
-# every run is made on both builds. The bench comes from the copy that make
-# eco-src writes, whose count of fits_flagged is the RTL's.
+# every run is made on both builds.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -11,12 +10,7 @@ if [ $# -eq 0 ]; then
 fi
 
 build=build/snapshot
-copy=build/eco/src
 mkdir -p "$build"
-if [ ! -f "$copy/tests/snapshot/mle_snapshot_tb.sv" ]; then
-  echo "FAIL snapshot: no testbench copy in $copy, run make eco-src"
-  exit 1
-fi
 
 # sources
 python3 -c '
@@ -24,9 +18,9 @@ import json
 for name in json.load(open("designs/mle_tile.json"))["files"]:
     print(name)' > "$build/files.f" || exit 1
 {
-  echo "$copy/tb/sg13g2_slgcp_1.sv"
+  echo tb/sg13g2_slgcp_1.sv
   echo tests/models/sg13g2_dlhrq_1.sv
-  echo "$copy/tests/snapshot/mle_snapshot_tb.sv"
+  echo tests/snapshot/mle_snapshot_tb.sv
 } >> "$build/files.f"
 
 # name, extra compiler options
