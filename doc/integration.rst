@@ -112,30 +112,14 @@ are on ``clk``. All 44 spare flops of the top are on ``clk``. The spare
 flops are sinks of the clock trees and are counted among the registers under
 Clocks, and they are not on the scan chains.
 
-The function of release 1.3 differs from release 1.2's in one register.
-``fits_flagged`` (tile register 0x13) now counts fits flagged ``singular``
-or ``non_finite`` alone, as given in ``interface.rst``. In each tile the
-counter's four-input NOR read all four flags, and its two inputs that read
-``flags[1]`` and ``flags[3]`` are re-tied to the tie-low net of cluster
-``spare_r06_c01`` (``spare_r06_c01_low``). The masks that change are Metal1
-to Metal4 with Via1 to Via3. Sign-off's frozen check on the tile's ECO found
-0 cells added, moved or removed and 3 nets rerouted, with the base layers,
-the placement, the clock tree, the pins, the pin order, the outline and the
-masks from Via4 to TopMetal2 unchanged.
-
-The ECO therefore changes nothing that the chip connects to. The pins, pin
-order and outline of both levels are those of the base, and the tile's
-outline is 1,353.12 x 2,067.66 um. The views relate to the base as follows.
-
-========================  =====================================================
-view                      release 1.3
-========================  =====================================================
-tile LEF                  byte for byte the base's
-tile GDS, Liberty (slow,  written again from the ECO's database, as are its
-typical, fast)            netlists and parasitics
-top's own layout          the base's
-top GDS                   the base's, merged again with the changed tile's GDS
-========================  =====================================================
+Release 1.4's layouts use no spare cell. Both levels are built anew from
+the RTL of commit 9dc8b57, in which ``fits_flagged`` (tile register 0x13)
+counts fits flagged ``singular`` or ``non_finite`` alone, as given in
+``interface.rst``, and every view of each level is written from that level's
+own final database (see Views). The top's outline and pins are those of
+release 1.3: ``pins.rst``, generated from run 009's abstract, lists the same
+pins at the same places as when generated from run 008's. The tile's outline
+is 1,353.12 x 2,067.66 um in both releases.
 
 Power
 -----
@@ -275,9 +259,9 @@ discarded and uncounted, and flits during the ring reset are lost.
 After ``rst_n`` rises the block starts the link as follows.
 
 #. The compute domain leaves reset through its synchronizer.
-#. The block waits 32 cycles of ``clk`` and then raises ``win_credit`` for
-   72 consecutive cycles, one credit a cycle, a credit for each window that
-   the four banks hold.
+#. At the 32nd rising edge of ``clk`` at which the compute logic runs, the
+   block raises ``win_credit`` for 72 consecutive cycles, one credit a
+   cycle, a credit for each window that the four banks hold.
 #. From then on it returns one credit for each window whose last pass has
    been read, exactly 3,025 cycles (``30 P + 25``) after the window's
    dispatch, and one for each window cut short, three cycles after the
@@ -471,16 +455,16 @@ The script repeats these runs in 93 s with two jobs (run 007's layouts)::
 Views
 -----
 
-``make views`` builds the views of the layouts that ship, those after the
-ECO, into ``build/eco/views/mle_tile`` and ``build/eco/views/mle_top``, the
-tile first, and then reads every view back. The tile's views come from its
-database after the ECO, and the top's from its own database, which is the
-base's, with the changed tile's views as its macros. ``make views-check``
-reads back the views in ``VIEWS_BUILD`` alone (``build/views`` unless set).
-``VIEWS_TILE_RESULTS``, ``VIEWS_TOP_RESULTS`` and ``VIEWS_TILE_MACRO`` name
-the results and the tile views that ``make views-tile``, ``views-top`` and
-the read-back take. Left unset, they name the base's layouts and the tile
-views in ``VIEWS_BUILD``.
+``make views`` builds the views of the layouts that ship into
+``build/views/mle_tile`` and ``build/views/mle_top``, the tile first, and
+then reads every view back. Each level's views come from its final database,
+after the repair stage on the routed layout, and the top's timing views take
+the tile's views as its macros. ``make views-check`` reads back the views in
+``VIEWS_BUILD`` alone (``build/views`` unless set). ``VIEWS_TILE_RESULTS``,
+``VIEWS_TOP_RESULTS`` and ``VIEWS_TILE_MACRO`` name the results and the tile
+views that ``make views-tile``, ``views-top`` and the read-back take. Left
+unset, they name the final layouts of both levels and the tile views in
+``VIEWS_BUILD``.
 
 ==========================  ==================================================
 file                        content

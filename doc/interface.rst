@@ -372,8 +372,9 @@ level and reaches the ring side before the stale acknowledge, and with it
 set the handshake ends as a refresh (``done`` set) or as a withdrawn apply
 (``done`` and ``refused`` clear). If the reset came after the acknowledge
 rose, the ring side can instead take that acknowledge's snapshots and
-results. A tile reads ``defaults`` set after the compute reset until an
-apply succeeds.
+results. A tile's ``defaults`` bit keeps its value through the compute
+reset; the tile reads it set from the end of its first handshake after the
+compute reset until an apply succeeds.
 
 From the assertion of ``rst_n`` the valid, head, select and first registers
 of both buses read zero, as do the feeder's window-bus data and the
