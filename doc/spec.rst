@@ -851,35 +851,28 @@ after.
 ``rtl.patch``). The change is now part of the RTL, so they are outside the
 build and apply only to the sources of commit 163e3b6.
 
-Testbench copy
+Testbench runs
 --------------
 
-The locked top and snapshot testbenches count every flagged fit in
-``fits_flagged``, while the RTL counts fits flagged ``singular`` or
-``non_finite`` alone. ``make eco-src`` writes a copy of ``rtl/``, ``tb/``,
-``tests/``, ``model/`` and ``designs/`` under ``build/eco/src`` and applies
-``eco/bench.patch`` to the copy's testbenches. The copy's design files name
-the copy's files, and the sign-off configurations and ``make bench`` run the
-copy.
+The top testbench (``tb/``) has the thirteen runs of ``tb/runs.txt``. A
+sign-off design holds twelve runs at most, so the design files of both
+levels hold twelve of them, and the run ``+test=traffic +seed=17`` is an
+extra bench of each level's sign-off configuration. Coverage and mutants
+count an extra bench, except at a release, and the gate-level simulation
+does not run it. In run 009's coverage no line or branch of the RTL was
+reached by the traffic run alone, and in runs 009 and 010 no caught mutant
+names it as its catching run. ``make bench`` runs all thirteen.
 
-No locked vector holds a fit flagged ``non_finite``, so
-``eco/non_finite_case.py`` writes the case ``non_finite`` into the copy's
-vectors from the reference model, and the copy's design files add the run
-``+test=non_finite``. Its settings hold ``lo_N`` and ``hi_N`` both at the
-largest finite value, and of its eight windows of random pixels the first
-four give each tile a fit flagged ``non_finite``, ``saturated`` and
-``clamped``, and the last four a fit flagged ``saturated`` and
-``clamped``, which the count leaves out.
-
-``make eco-bench`` runs the patched top bench in the locked run
-``+test=degenerate +seed=3``, which holds clamped-only, singular, and
-singular and clamped fits, and in ``+test=non_finite``, and the patched
-snapshot bench in seeds 1, 9 and 3099, which hold fits flagged clamped
-alone, saturated and clamped, and saturated alone. The RTL must pass every
-run. The RTL with the former count of every flagged fit
-(``eco/rtl.patch`` reversed) must fail each one on ``fits_flagged`` alone,
-and the RTL with ``non_finite`` left out of the count must fail the run
-``non_finite`` on ``fits_flagged`` alone.
+The top and snapshot testbenches count a fit in ``fits_flagged`` when its
+header has ``singular`` or ``non_finite`` set, as the RTL does. The run
+``+test=degenerate +seed=3`` holds singular, singular and clamped, and
+clamped-only fits. The case ``non_finite``, which ``model/make_cases.py``
+writes with the other cases, holds ``lo_N`` and ``hi_N`` at the largest
+finite value; of its eight windows of random pixels the first four give each
+tile a fit flagged ``non_finite``, ``saturated`` and ``clamped``, which the
+count takes, and the last four a fit flagged ``saturated`` and ``clamped``,
+which it leaves out. The top testbench bounds the fit latency by 3,300 cycles
+with two engines and 6,300 with one.
 
 RTL freeze
 ----------

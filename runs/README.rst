@@ -32,7 +32,9 @@ run  level   stage reached   WNS (ns)   TNS (ns)   hold (ns)   overflow        D
 Records: ``001_first_layouts.rst``, ``002_tile_signoff_1.rst``,
 ``003_final_signoff.rst``, ``004_new_outlines_signoff.rst``,
 ``005_release_1_0.rst``, ``006_release_1_1.rst``, ``007_release_1_2.rst``,
-``008_release_1_3.rst``, ``009_release_1_4.rst``. The tile WNS of runs 007
+``008_release_1_3.rst``, ``009_release_1_4.rst``, and
+``010_locked_benches.rst``, which repeats run 009's function checks with
+the testbenches of the tree on the same layouts. The tile WNS of runs 007
 to 009 is that of the paths into its latches, which borrow time up to zero
 slack; the worst flop path has +0.101 ns in run 007, +0.333 ns in run 008
 and +0.316 ns in run 009 (``make latch-borrow``). Run 004's top DRC count is

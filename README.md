@@ -32,6 +32,11 @@ check, which follows the tile's verdict, cannot pass either.
 The figures come from run 009 (`runs/009_release_1_4.rst`): the layouts
 built by the flow of commit 9dc8b57 on 2026-12-25, sign-off's whole runs
 of both levels with `--record`, and the own checks on the same layouts.
+Sign-off's function checks (the bench on the RTL and the netlists,
+coverage and mutants) were run again at both levels in run 010
+(`runs/010_locked_benches.rst`), at commit b965b47 on the same layouts,
+with the testbenches and vectors of the tree, which every check now runs;
+their figures are run 009's.
 
 | target | required | measured (run 009) | state |
 | --- | --- | --- | --- |
@@ -61,7 +66,7 @@ of both levels with `--record`, and the own checks on the same layouts.
 | DRC, LVS, main rules | clean | 0 markers and LVS pass at both levels | met |
 | DRC, kit's extra rules | clean | drc 3 of 3 and lvs 9 of 9 at the tile, drc 3 of 3 (862 rules) and lvs 11 of 11 at the top with the tiles as black boxes (`--only decks`, `extra_rules` on, `runs/009_release_1_4.rst`) | met |
 | global route | no overflow | 0 at both levels | met |
-| mutation score | 26 of 30 (85%) | 25 of 30 (tile), 27 of 30 (top) | open at the tile |
+| mutation score | 26 of 30 (85%) | 25 of 30 (tile), 27 of 30 (top), runs 009 and 010 | open at the tile |
 
 Open items stand in `signoff/pending`, each with its best figure, cause and
 attempts. The tile's five surviving mutants change no output for any input
@@ -86,12 +91,11 @@ request), which sign-off's benches do not reach because they assert no
 compute reset during a handshake; `make snapshot-reset` fails on it (an
 apply reads done without a copy).
 
-`.ci/run` on a clean clone of commit c0c289c with an empty HOME took 144
-minutes beside the release runs and the kit's extra rules: 19 steps passed
-(the model, the snapshot bench, the snapshot registers under compute
-resets, the testbench copy and its patched benches, the one-engine tile,
-the unit benches, sign-off's design, bench and coverage checks at both
-levels, synthesis, the flow and its results at both levels, the early
+`.ci/run` on a clean clone of commit a8dd536 with an empty HOME took 118
+minutes beside run 010's function checks: 17 steps passed (the model, the
+snapshot bench, the snapshot registers under compute resets, the one-engine
+tile, the unit benches, sign-off's design, bench and coverage checks at
+both levels, synthesis, the flow and its results at both levels, the early
 checks, `make equiv`, the floorplan check and the top's mutants) and 2
 failed as `signoff/pending` lists (the unit proofs and the tile's mutants).
 Later commits change only documents and `runs/`.
@@ -141,11 +145,12 @@ Items that stay open:
 - the tile's control survivor 95 rests on reasoning, and the tile's 103
   and the top's 13 are caught by the project's unit benches (`make unit`,
   `make snapshot-reset`) but not by sign-off's;
-- at `ENGINES = 1` the locked bench bounds the workload's latency by
-  `30 P + 300` cycles, 6,180, which is below the schedule's 6,258 and the
-  requirement's 6,300, so it fails that run on that line alone; `make
-  engines` accepts that one error and holds the run to 6,300. The top bench
-  ran at `ENGINES = 1` in two of its twelve runs, in Verilator alone;
+- the top bench ran at `ENGINES = 1` in two of its thirteen runs
+  (`workload`, `bank_burst +seed=13`), in Verilator alone;
+- a sign-off design holds twelve runs, so the bench's thirteenth,
+  `traffic +seed=17`, is an extra bench at both levels: the gate-level
+  simulation does not run it, and at a release coverage and mutants leave
+  it out (`make bench` runs it);
 - a simulator resolves every crossing at once, so `make snapshot-reset`
   shows that the snapshot registers stand still while the ring side may
   take them, not how a synchronizer settles;
@@ -233,14 +238,12 @@ and equivalence tools and how each step uses them are described in
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the reference model's checks, the unit proofs, the tile's snapshot bench, the snapshot registers under compute resets, the patched benches, the one-engine tile, sign-off's lock, design, bench and mutation checks at both levels, the flow at full size through detailed routing at both levels, the early sign-off checks, equivalence of the last netlists and the floorplan check |
-| `make eco-src` | the copy of the sources under `build/eco/src` whose testbenches count `fits_flagged` as the RTL does (`eco/bench.patch`), which sign-off and `make bench` run |
-| `make bench` | the top-level testbench's runs, from the copy, in Verilator and the four-state simulator |
+| `make ci` | the test command: the reference model's checks, the unit proofs, the tile's snapshot bench, the snapshot registers under compute resets, the one-engine tile, the unit benches, sign-off's lock, design, bench, coverage and mutation checks at both levels, the flow at full size through detailed routing at both levels, the early sign-off checks, equivalence of the last netlists and the floorplan check |
+| `make bench` | the top-level testbench's thirteen runs (`tb/runs.txt`) in Verilator and the four-state simulator |
 | `make model` | the reference model's checks and the test vectors |
 | `make synth` | synthesis of both levels |
 | `make eco-tile eco-top` | both levels to GDS with their spare cells, one stage at a time, with the repair stage on the routed layout |
-| `make eco-bench` | the patched testbenches on the RTL, then on the RTL with the former count of every flagged fit, where they must fail on `fits_flagged` |
-| `make engines` | the one-engine tile: the pixel path's unit bench and the top bench with every slot full, then both on the two-table store, where they must fail |
+| `make engines` | the one-engine tile: the pixel path's unit bench and the top bench with every slot full, held to every check of the bench, then both on the two-table store, where they must fail |
 | `make snapshot-reset` | the snapshot registers of the tile, the feeder and the collector under a compute reset at each cycle of a handshake, then on two copies with the former loads, which must fail |
 | `make views` | the hand-off views of both levels' layouts, and their read-back |
 | `make latch-borrow` | the latch stores' borrow by group and the worst paths through a latch on the tile |
