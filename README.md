@@ -98,7 +98,8 @@ tile, the unit benches, sign-off's design, bench and coverage checks at
 both levels, synthesis, the flow and its results at both levels, the early
 checks, `make equiv`, the floorplan check and the top's mutants) and 2
 failed as `signoff/pending` lists (the unit proofs and the tile's mutants).
-Later commits change only documents and `runs/`.
+Later commits change only documents, `runs/` and the text of a row of
+`signoff/pending`.
 
 ![tile placement by unit](runs/mle_tile_units.png)
 
